@@ -253,6 +253,19 @@ combination and the prediction product to a prediction register at cycle
 next interval's unwrap. The amplitude product runs beside the phase
 rounding and reaches the output alignment registers ahead of cycle 46.
 
+Three multiply stages are arranged so that a single cycle holds them at the
+slow corner. The calibration products are formed as radix-4 Booth partial
+products and reduced to a sum and a carry word modulo 2^38, which the
+product registers hold; the rounding stage adds both words of both products
+in one carry-save tree before its single carry-propagate add. The
+time-of-flight multiplier registers hold the Booth digits of their operand
+(select once, select double, negate) rather than its bits. The consistency
+step needs to know whether a turn up or down wraps the unwrapped value; the
+four wrap flags are registered with the unwrapped values, so the choice
+waits on no compare. The interpolation splits the fraction into two bytes
+rather than 12 and 4 bits. Each arrangement gives the same result bits as
+the arithmetic above.
+
 Memories
 --------
 

@@ -52,13 +52,17 @@ module calibrate (
   logic               product_valid;
   logic [3:0]         product_slot;
   logic               product_first;
-  logic signed [39:0] product_ir;
-  logic signed [39:0] product_qi;
-  logic signed [39:0] product_ii;
-  logic signed [39:0] product_qr;
+  logic [37:0]        product_ir_sum;
+  logic [37:0]        product_ir_carry;
+  logic [37:0]        product_qi_sum;
+  logic [37:0]        product_qi_carry;
+  logic [37:0]        product_ii_sum;
+  logic [37:0]        product_ii_carry;
+  logic [37:0]        product_qr_sum;
+  logic [37:0]        product_qr_carry;
 
-  logic signed [40:0] rounded_r;
-  logic signed [40:0] rounded_i;
+  logic signed [37:0] rounded_r;
+  logic signed [37:0] rounded_i;
   logic signed [23:0] narrow_r;
   logic signed [23:0] narrow_i;
 
@@ -153,31 +157,81 @@ module calibrate (
     end
   end
 
+  // products in carry-save form
+  // The carry-propagate add of each product moves into the rounding stage,
+  // which sums both products in one tree. The scaled result always fits 24
+  // bits, so every sum is kept modulo 2**38.
+  function automatic logic [75:0] carry_save(input logic [37:0] first, input logic [37:0] second, input logic [37:0] third);
+    logic [37:0] sum;
+    logic [37:0] carry;
+    sum = first ^ second ^ third;
+    carry = (first & second) | (first & third) | (second & third);
+    carry_save = {sum, carry << 1};
+  endfunction
+
+  function automatic logic [75:0] booth_product(input logic signed [23:0] multiplicand, input logic signed [15:0] multiplier);
+    logic [37:0] single;
+    logic [37:0] double;
+    logic [16:0] digits;
+    logic [2:0]  triple;
+    logic        negative;
+    logic [37:0] selected;
+    logic [37:0] rows [9];
+    logic [75:0] level [7];
+    single = 38'(multiplicand);
+    double = single << 1;
+    digits = {multiplier, 1'b0};
+    rows[8] = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      triple = digits[2 * digit +: 3];
+      negative = triple[2] & ~(triple[1] & triple[0]);
+      selected = '0;
+      if (triple[1] ^ triple[0])
+        selected = single;
+      else if (triple[2] ^ triple[1])
+        selected = double;
+      rows[digit] = (selected ^ {38{negative}}) << (2 * digit);
+      rows[8][2 * digit] = negative;
+    end
+    level[0] = carry_save(rows[0], rows[1], rows[2]);
+    level[1] = carry_save(rows[3], rows[4], rows[5]);
+    level[2] = carry_save(rows[6], rows[7], rows[8]);
+    level[3] = carry_save(level[0][75:38], level[0][37:0], level[1][75:38]);
+    level[4] = carry_save(level[1][37:0], level[2][75:38], level[2][37:0]);
+    level[5] = carry_save(level[3][75:38], level[3][37:0], level[4][75:38]);
+    level[6] = carry_save(level[5][75:38], level[5][37:0], level[4][37:0]);
+    booth_product = level[6];
+  endfunction
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       product_valid <= 1'b0;
       product_slot <= '0;
       product_first <= 1'b0;
-      product_ir <= '0;
-      product_qi <= '0;
-      product_ii <= '0;
-      product_qr <= '0;
+      product_ir_sum <= '0;
+      product_ir_carry <= '0;
+      product_qi_sum <= '0;
+      product_qi_carry <= '0;
+      product_ii_sum <= '0;
+      product_ii_carry <= '0;
+      product_qr_sum <= '0;
+      product_qr_carry <= '0;
     end else begin
       product_valid <= align_valid;
       product_slot <= align_slot;
       product_first <= align_first;
-      product_ir <= align_i * gain_r;
-      product_qi <= align_q * gain_i;
-      product_ii <= align_i * gain_i;
-      product_qr <= align_q * gain_r;
+      {product_ir_sum, product_ir_carry} <= booth_product(align_i, gain_r);
+      {product_qi_sum, product_qi_carry} <= booth_product(align_q, gain_i);
+      {product_ii_sum, product_ii_carry} <= booth_product(align_i, gain_i);
+      {product_qr_sum, product_qr_carry} <= booth_product(align_q, gain_r);
     end
   end
 
   // drop 14 fraction bits, half to even; the result always fits 24 bits
-  assign rounded_r = 41'(product_ir) - 41'(product_qi) + 41'sd8192;
-  assign rounded_i = 41'(product_ii) + 41'(product_qr) + 41'sd8192;
+  assign rounded_r = product_ir_sum + product_ir_carry - product_qi_sum - product_qi_carry + 38'sd8192;
+  assign rounded_i = product_ii_sum + product_ii_carry + product_qr_sum + product_qr_carry + 38'sd8192;
 
-  function automatic logic signed [23:0] narrow(input logic signed [40:0] value);
+  function automatic logic signed [23:0] narrow(input logic signed [37:0] value);
     logic signed [23:0] whole;
     whole = value[37:14];
     if (value[13:0] == 14'd0)

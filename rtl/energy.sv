@@ -44,8 +44,8 @@ module energy (
   logic signed [12:0] multiplier_high;
   logic signed [37:0] product_low;
   logic signed [37:0] product_high;
-  logic [35:0]        blend_low;
-  logic [27:0]        blend_high;
+  logic [31:0]        blend_low;
+  logic [31:0]        blend_high;
   logic signed [48:0] word_sum;
   logic signed [34:0] word_whole;
   logic [23:0]        word;
@@ -63,8 +63,8 @@ module energy (
 
   logic [2:0]         read_stage;
   logic [23:0]        lower;
-  logic [35:0]        lower_low;
-  logic [27:0]        lower_high;
+  logic [31:0]        lower_low;
+  logic [31:0]        lower_high;
   logic               blend_valid;
   logic [39:0]        blend;
   logic               energy_valid;
@@ -121,8 +121,8 @@ module energy (
       partial_offset <= offset_step;
       product_low <= multiplicand * multiplier_low;
       product_high <= multiplicand * multiplier_high;
-      blend_low <= entry[23:0] * fraction[11:0];
-      blend_high <= entry[23:0] * fraction[15:12];
+      blend_low <= entry[23:0] * fraction[7:0];
+      blend_high <= entry[23:0] * fraction[15:8];
     end
   end
 
@@ -201,8 +201,8 @@ module energy (
   assign table_rdata = entry;
 
   // interpolation T0 + f (T1 - T0) / 2^16, half to even
-  assign blend = {lower, 16'd0} - 40'(lower_low) - (40'(lower_high) << 12)
-               + 40'(blend_low) + (40'(blend_high) << 12) + 40'd32768;
+  assign blend = {lower, 16'd0} - 40'(lower_low) - (40'(lower_high) << 8)
+               + 40'(blend_low) + (40'(blend_high) << 8) + 40'd32768;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -60,7 +60,7 @@ module flight (
   logic               scaled_valid;
   logic signed [23:0] multiplicand12;
   logic signed [23:0] multiplicand23;
-  logic [10:0]        multiplier [4];
+  logic [17:0]        multiplier [4];
   logic signed [34:0] product [4];
 
   logic signed [23:0] longer;
@@ -68,6 +68,10 @@ module flight (
   logic signed [23:0] longer_higher;
   logic               wrap_lower;
   logic               wrap_higher;
+  logic               wrap12_lower;
+  logic               wrap12_higher;
+  logic               wrap23_lower;
+  logic               wrap23_higher;
   logic signed [42:0] step_lower;
   logic signed [42:0] step_higher;
   logic signed [42:0] step_both;
@@ -190,6 +194,54 @@ module flight (
   assign unwrapped12 = prediction12 + 24'(signed'(difference12 - prediction12[15:0]));
   assign unwrapped23 = prediction23 + 24'(signed'(difference23 - prediction23[15:0]));
 
+  // radix-4 Booth digits of an 11-bit multiplier, as select one, select double
+  // and negate for each digit
+  function automatic logic [17:0] booth_digits(input logic [10:0] value);
+    logic [13:0] bits;
+    logic [2:0]  triple;
+    bits = {2'b00, value, 1'b0};
+    for (int digit = 0; digit < 6; digit++) begin
+      triple = bits[2 * digit +: 3];
+      booth_digits[3 * digit] = triple[1] ^ triple[0];
+      booth_digits[3 * digit + 1] = (triple[2] ^ triple[1]) & ~(triple[1] ^ triple[0]);
+      booth_digits[3 * digit + 2] = triple[2] & ~(triple[1] & triple[0]);
+    end
+  endfunction
+
+  function automatic logic [69:0] carry_save(input logic [34:0] first, input logic [34:0] second, input logic [34:0] third);
+    logic [34:0] sum;
+    logic [34:0] carry;
+    sum = first ^ second ^ third;
+    carry = (first & second) | (first & third) | (second & third);
+    carry_save = {sum, carry << 1};
+  endfunction
+
+  function automatic logic signed [34:0] booth_product(input logic signed [23:0] multiplicand, input logic [17:0] digits);
+    logic [34:0] single;
+    logic [34:0] double;
+    logic [34:0] selected;
+    logic [34:0] rows [7];
+    logic [69:0] level [5];
+    single = 35'(multiplicand);
+    double = single << 1;
+    rows[6] = '0;
+    for (int digit = 0; digit < 6; digit++) begin
+      selected = '0;
+      if (digits[3 * digit])
+        selected = single;
+      else if (digits[3 * digit + 1])
+        selected = double;
+      rows[digit] = (selected ^ {35{digits[3 * digit + 2]}}) << (2 * digit);
+      rows[6][2 * digit] = digits[3 * digit + 2];
+    end
+    level[0] = carry_save(rows[0], rows[1], rows[2]);
+    level[1] = carry_save(rows[3], rows[4], rows[5]);
+    level[2] = carry_save(level[0][69:35], level[0][34:0], level[1][69:35]);
+    level[3] = carry_save(level[1][34:0], rows[6], level[2][69:35]);
+    level[4] = carry_save(level[3][69:35], level[3][34:0], level[2][34:0]);
+    booth_product = level[4][69:35] + level[4][34:0];
+  endfunction
+
   // one bank of four 24 x 11 multipliers serves the consistency, combination and prediction
   // steps; both operands are registered in the cycle before each use, so the bank sees no
   // select: u12 L23 and u23 L12, then w12 u12 and w23 u23, then L12 and L23 times the source
@@ -232,25 +284,42 @@ module flight (
     end
   end
 
+  // The choice two cycles later needs to know whether a turn up or down wraps
+  // the unwrapped value. Both pairs' wraps are registered with the value, so
+  // that the compare stays out of the choice.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      wrap12_lower <= 1'b0;
+      wrap12_higher <= 1'b0;
+      wrap23_lower <= 1'b0;
+      wrap23_higher <= 1'b0;
+    end else if (difference_valid) begin
+      wrap12_lower <= unwrapped12 < -24'sd8323072;
+      wrap12_higher <= unwrapped12 > 24'sd8323071;
+      wrap23_lower <= unwrapped23 < -24'sd8323072;
+      wrap23_higher <= unwrapped23 > 24'sd8323071;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int unit = 0; unit < 4; unit++)
         multiplier[unit] <= '0;
     end else if (difference_valid) begin
-      multiplier[0] <= {3'd0, length23[7:0]};
-      multiplier[1] <= {3'd0, length23[15:8]};
-      multiplier[2] <= {3'd0, length12[7:0]};
-      multiplier[3] <= {3'd0, length12[15:8]};
+      multiplier[0] <= booth_digits({3'd0, length23[7:0]});
+      multiplier[1] <= booth_digits({3'd0, length23[15:8]});
+      multiplier[2] <= booth_digits({3'd0, length12[7:0]});
+      multiplier[3] <= booth_digits({3'd0, length12[15:8]});
     end else if (cross_valid) begin
-      multiplier[0] <= weight12[10:0];
-      multiplier[1] <= {1'b0, weight12[20:11]};
-      multiplier[2] <= weight23[10:0];
-      multiplier[3] <= {1'b0, weight23[20:11]};
+      multiplier[0] <= booth_digits(weight12[10:0]);
+      multiplier[1] <= booth_digits({1'b0, weight12[20:11]});
+      multiplier[2] <= booth_digits(weight23[10:0]);
+      multiplier[3] <= booth_digits({1'b0, weight23[20:11]});
     end else begin
-      multiplier[0] <= {3'd0, length12[7:0]};
-      multiplier[1] <= {3'd0, length12[15:8]};
-      multiplier[2] <= {3'd0, length23[7:0]};
-      multiplier[3] <= {3'd0, length23[15:8]};
+      multiplier[0] <= booth_digits({3'd0, length12[7:0]});
+      multiplier[1] <= booth_digits({3'd0, length12[15:8]});
+      multiplier[2] <= booth_digits({3'd0, length23[7:0]});
+      multiplier[3] <= booth_digits({3'd0, length23[15:8]});
     end
   end
 
@@ -259,10 +328,10 @@ module flight (
       for (int unit = 0; unit < 4; unit++)
         product[unit] <= '0;
     end else begin
-      product[0] <= multiplicand12 * $signed({1'b0, multiplier[0]});
-      product[1] <= multiplicand12 * $signed({1'b0, multiplier[1]});
-      product[2] <= multiplicand23 * $signed({1'b0, multiplier[2]});
-      product[3] <= multiplicand23 * $signed({1'b0, multiplier[3]});
+      product[0] <= booth_product(multiplicand12, multiplier[0]);
+      product[1] <= booth_product(multiplicand12, multiplier[1]);
+      product[2] <= booth_product(multiplicand23, multiplier[2]);
+      product[3] <= booth_product(multiplicand23, multiplier[3]);
     end
   end
 
@@ -270,8 +339,8 @@ module flight (
   assign longer = long23 ? multiplicand23 : multiplicand12;
   assign longer_lower = longer - 24'sd65536;
   assign longer_higher = longer + 24'sd65536;
-  assign wrap_lower = longer < -24'sd8323072;
-  assign wrap_higher = longer > 24'sd8323071;
+  assign wrap_lower = long23 ? wrap23_lower : wrap12_lower;
+  assign wrap_higher = long23 ? wrap23_higher : wrap12_higher;
 
   // the two wraps never come together
   assign step_lower = wrap_lower ? lower_far : lower_near;
