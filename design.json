@@ -62,7 +62,7 @@
       "+test=gaps",
       "+test=energy_edges",
       "+test=windows",
-      "+test=unwrap",
+      "+test=unwrap +then=extremes",
       "+test=tables",
       "+test=capture",
       "+test=reset_core",

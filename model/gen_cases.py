@@ -636,10 +636,61 @@ def capture():
     return case
 
 
+def extremes():
+    case = Case("extremes", 9)
+    window, interval, count, mode = 32, 16, 60, 6
+    top = 32767 / 16384
+    third = 21845 / 16384
+
+    # exact gains across the Q2.14 range, the four of each bpm summing to about a positive
+    # real; an imaginary part of +-4/3 (0x5555, 0xaaab) takes the single multiple in every
+    # booth digit
+    gains = (
+        (1.0, 0.25), (0.0, 1.0), (0.25, -1.0), (top, -0.25),
+        (-1.0, 0.0), (0.0, third), (top, -third), (0.5, 0.0),
+        (-2.0, top), (top, -2.0), (top, -0.5), (0.25, 0.5),
+        (-2.0, -2.0),
+    )
+    for channel, (real, imag) in enumerate(gains):
+        case.gains[mode << 4 | channel] = fixed(real, 14, 16) << 16 | fixed(imag, 14, 16)
+
+    # spacings with bits 12 to 14 set, the longer pair up to 116 of the 128 turns in 24 bits;
+    # tau0 of 1.0 keeps the faster beam on the energy table
+    plans = (
+        (36.2, 52.7, 2.100, 2.102, TABLE_TAU0, (0.2, -0.1)),
+        (80.0, 20.5, 1.450, 1.4505, 1.0, (-0.1, 0.2)),
+    )
+    case.idle(16)
+    for number, (spacing12, spacing23, tau_start, tau_end, tau0, position) in enumerate(plans):
+        values = settings(window, interval, mode, tau_start * 1.0005, spacing12, spacing23, tau0)
+        if number == 0:
+            case.setup(values)
+        else:
+            case.configure(after(start), values)
+        beam = Beam((tau_start, tau_end), spacing12, spacing23, level=250.0,
+                    positions=(position, (0.0, 0.0), (-position[0], -position[1])))
+        start = case.pulse(strobe_length(window, interval, count), beam)
+        case.idle(80)
+    case.finish()
+
+    # every interval lands on the true turn count
+    for number, (spacing12, spacing23, tau_start, tau_end, _, _) in enumerate(plans):
+        results = [r for r in case.results if r.pulse == number]
+        for r in results:
+            tau = tau_start + (tau_end - tau_start) * (r.index - case.pulses[number].start) / (
+                len(case.pulses[number].samples))
+            assert abs(r.u12 / model.TURN - spacing12 * tau) < 0.1, (number, r.interval)
+            assert abs(r.u23 / model.TURN - spacing23 * tau) < 0.1, (number, r.interval)
+        print(f"extremes: pulse {number} u12 {results[-1].u12 / model.TURN:.2f} "
+              f"u23 {results[-1].u23 / model.TURN:.2f} turns")
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     print(f"CORDIC_ITER {ITERATIONS}, latency {LATENCY}, C {model.amplitude_constant(ITERATIONS)}")
-    for build in (workload, window512, gaps, energy_edges, windows, unwrap, tables, capture):
+    for build in (workload, window512, gaps, energy_edges, windows, unwrap, tables, capture,
+                  extremes):
         build().save()
 
 
