@@ -4,7 +4,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 signoff = signoff run signoff/corsica_bpm.toml
 results = build/flow/results/ihp-sg13g2/corsica_bpm/base
 
-.PHONY: cases check-cases model-test bench function synth floorplan place early check-floorplan check-placed four-state ci ci-function ci-layout own-checks
+.PHONY: cases check-cases model-test bench function synth floorplan place early check-floorplan check-placed four-state ci ci-function ci-layout own-checks finish signoff
 
 # reference model and its cases
 cases:
@@ -32,6 +32,9 @@ floorplan:
 
 place:
 	$(orfs) place
+
+finish:
+	$(orfs) finish
 
 early: place
 	$(signoff) --early $(results)/3_place.odb --out build/signoff/early
@@ -61,3 +64,10 @@ doc/placed.png: $(results)/3_place.odb flow/image.tcl
 # own checks on the final results of a routed run
 own-checks:
 	scripts/own_checks.sh
+
+# full sign-off: the flow to GDS from a clean build, then the command and the
+# own checks; a failing own check fails the target
+signoff: finish
+	$(signoff) --out build/signoff/corsica_bpm; status=$$?; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status

@@ -51,11 +51,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too. Timing repair waits until
 # the constraints are read again with the tree built.
+export PRE_CTS_TCL = flow/clock.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
@@ -66,3 +67,12 @@ export POST_CTS_TCL = flow/cts.tcl
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Timing is repaired after the tree with placement parasitics; the repair at
+# global route reran the router incrementally for 11 minutes and gained
+# nothing (runs/place2.rst). The last misses go to the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/antenna.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/decap.tcl
+export PRE_FILLCELL_TCL = flow/eco.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

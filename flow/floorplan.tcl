@@ -31,12 +31,33 @@ proc split_tie_nets {master_name max_loads} {
             }
         }
         set loads [lsort -index 0 $loads]
-        for {set first $max_loads} {$first < [llength $loads]} {incr first $max_loads} {
+        # An SRAM's constant pins sit side by side on its bottom edge, where
+        # the router has no room to run along the edge between them (place2
+        # trial, GRT-0116 on such nets after repair). Each of them gets a tie
+        # cell of its own, which the placer puts below its pin.
+        set groups {}
+        set cells {}
+        foreach load $loads {
+            if {[[[lindex $load 1] getInst] isBlock]} {
+                lappend groups [list $load]
+            } else {
+                lappend cells $load
+            }
+        }
+        for {set first 0} {$first < [llength $cells]} {incr first $max_loads} {
+            lappend groups [lrange $cells $first [expr {$first + $max_loads - 1}]]
+        }
+        # the first group stays on the original tie cell
+        set loads {}
+        foreach group [lrange $groups 1 end] {
+            lappend loads $group
+        }
+        for {set first 0} {$first < [llength $loads]} {incr first} {
             set name [$tie getName]_split[incr count]
             set new_tie [odb::dbInst_create $block $master $name]
             set new_net [odb::dbNet_create $block ${name}_net]
             [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
-            foreach load [lrange $loads $first [expr {$first + $max_loads - 1}]] {
+            foreach load [lindex $loads $first] {
                 set term [lindex $load 1]
                 $term disconnect
                 $term connect $new_net

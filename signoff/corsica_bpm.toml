@@ -33,3 +33,32 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# clock domain crossings between clk and hclk, which keep no fixed phase
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.ack", "bridge.req"]
+reason = "the bridge handshake levels, each taken through two flip-flops on the far clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.request_sync.first"]
+modes = ["func"]
+reason = "rst_n is synchronized for assertion and release; scan shift drives the core reset from the pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset.reset_n"]
+to = ["bridge.core_reset_sync.first"]
+reason = "the bus side sees the core reset through two hclk flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.core_address", "bridge.core_wdata", "bridge.core_write"]
+reason = "bus payload, loaded with the request and held until the acknowledge; the core reads it only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.bus_rdata", "bridge.held_error"]
+reason = "read data and response, loaded before the acknowledge rises and held until the next request; the slave reads them only after the acknowledge synchronizer"
