@@ -72,6 +72,8 @@ export MAX_ROUTING_LAYER = Metal5
 # nothing (runs/place2.rst). The last misses go to the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/antenna_margin.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = flow/decap.tcl
 export PRE_FILLCELL_TCL = flow/eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -54,6 +54,12 @@ to = ["bridge.core_reset_sync.first"]
 reason = "the bus side sees the core reset through two hclk flip-flops"
 
 [[crossing]]
+scheme = "other"
+from = ["bridge.core_wdata", "bridge.core_address"]
+to = ["calibration.gain_table.write_data_pin", "lookup.energy_table.write_data_pin", "samples.stage_blank", "samples.stage_word"]
+reason = "registers that load every cycle: the table wrappers' SRAM data pins and the capture read pipeline; the write enable or valid bit that travels beside them follows from the request synchronizer, and the payload holds from the request until the acknowledge"
+
+[[crossing]]
 scheme = "qualified"
 from = ["bridge.core_address", "bridge.core_wdata", "bridge.core_write"]
 reason = "bus payload, loaded with the request and held until the acknowledge; the core reads it only after the request synchronizer"
@@ -62,3 +68,8 @@ reason = "bus payload, loaded with the request and held until the acknowledge; t
 scheme = "qualified"
 from = ["bridge.bus_rdata", "bridge.held_error"]
 reason = "read data and response, loaded before the acknowledge rises and held until the next request; the slave reads them only after the acknowledge synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "only 32-bit transfers are supported, so address bits 1 and 0 are ignored, and an address phase needs only htrans[1] (NONSEQ and SEQ are taken alike)"
