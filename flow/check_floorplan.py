@@ -7,7 +7,8 @@ import odb
 RESULTS = "build/flow/results/ihp-sg13g2/corsica_bpm/base"
 SRAM_2P = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SRAM_1P = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-SCAN_FLOP = "sg13g2_sdfrbpq_1"
+# placement repair may size a scan flop up
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 
 # The floorplan sizes the core for 53% from the synthesized area, and
 # placement buffers add about three points.
@@ -254,7 +255,7 @@ if sorted(srams) == list(range(6)):
           "west within the band, east, north east of the north row" + (f"; {misplaced[:4]}" if misplaced else ""))
 
 # scan chains
-scan_flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == SCAN_FLOP}
+scan_flops = {inst.getName(): inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
 synchronizers = [path for path, kind in modules.items() if kind == "sync_2ff"]
 synchronizers += [path for path, kind in modules.items()
                   if kind == "reset_sync" and not any(p.startswith(path + "/") for p in modules)]
