@@ -61,6 +61,10 @@ ci-layout: early check-floorplan check-placed four-state
 doc/placed.png: $(results)/3_place.odb flow/image.tcl
 	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/image.tcl
 
+# layout picture of the routed design, from the flow's final report
+doc/routed.png: build/flow/reports/ihp-sg13g2/corsica_bpm/base/final_routing.webp.png
+	magick $< -resize 1400x $@
+
 # own checks on the final results of a routed run
 own-checks:
 	scripts/own_checks.sh

@@ -44,3 +44,11 @@ set_input_delay {*}$bus_clock -min 0.0 $bus_inputs
 set_input_delay {*}$bus_clock -max 10.0 $bus_inputs
 set_output_delay {*}$bus_clock -min 0.0 $bus_outputs
 set_output_delay {*}$bus_clock -max 10.0 $bus_outputs
+
+# clk and hclk
+# In shift every flop loads its scan input and no chain crosses between the
+# clocks (chain 7 holds all hclk flops), so a path from one clock to the
+# other ends only on functional inputs that shift ignores. Their hold is not
+# checked here; the functional constraints bound them for operation.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# no chain crosses the clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# no chain crosses the clocks
