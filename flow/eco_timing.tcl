@@ -9,24 +9,6 @@ read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# The platform's wire models give each via a tenth of the kit's resistance,
-# which the database keeps. Extraction takes the technology LEF's values.
-set lef [open $::env(TECH_LEF)]
-set layer ""
-foreach line [split [read $lef] "\n"] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-        set layer $name
-        set cut 0
-    } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
-        set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
-        set layer ""
-    }
-}
-close $lef
-
 set stem [file rootname $::env(ECO_ODB)]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
