@@ -30,12 +30,12 @@ two-flop synchronizer                       synchronizer
 R6. W = 33 sums 17 samples into   serious   W is a multiple of 4 from 32 to 512;      bench ``test=windows``,
 one component and 16 into the               bits 1:0 read 0 and writes saturate       ``test=registers``
 other
-R7. Unwrapping d13 alone locks a  serious   u13 = u12 + u23                           bench ``test=unwrap``
+R7. Unwrapping d13 alone locks a  serious   u13 = u12 + u23                           bench ``test=unwrap,then=extremes``
 one-turn error with tau_model
 0.3 turn per gap off
-R8. The size estimate had no tie  minor     shared tie cells within fanout 8; the     first synthesis count in the run
-cells for 1,750 constant SRAM               specification corrects the planned size   records
-pins
+R8. The size estimate had no tie  minor     a tie cell of its own at each SRAM        first synthesis count in the run
+cells for 1,750 constant SRAM               constant pin, shared ones within fanout   records; global route of run full1
+pins                                        8 elsewhere; the planned size corrected
 R9. Two single-port reads of the  minor     three cycles for the reads                latency figure of every bench run
 energy table need three cycles,                                                       on RTL and on the routed netlist
 not two
@@ -49,11 +49,11 @@ and enable registers inside the             registers without reset two cycles  
 macro's setup window and can                before the rest of the core is reset      sign-off timing
 corrupt the kept tables
 S2. With the plan's d12 = phi2 -  serious   pair differences are taken upstream less  ``test_known_flight``,
-phi1, a beam 3.2 turns later at             downstream (d12 = phi1 - phi2); the front ``test_slower_beam``
-BPM 2 unwraps to 2.8 turns, and             end's phase sense is stated
+phi1, a beam 3.2 turns later at             downstream (d12 = phi1 - phi2); the       ``test_slower_beam``
+BPM 2 unwraps to 2.8 turns, and             front end's phase sense is stated
 a slower beam lowers u12
-S3. With L12 = 1 and L23 = 2, one serious   the longer adjacent pair is also tried    bench ``test=unwrap``;
-interval with d12 and d23 0.45              one turn either side and the value with   ``test_disturbed_interval_recovers``
-turn off locks u23 one turn high            the smallest abs(L12 u23 - L23 u12) kept
-for the rest of the pulse
+S3. With L12 = 1 and L23 = 2,     serious   the longer adjacent pair is also tried    bench ``test=unwrap,then=extremes``;
+one interval with d12 and d23               one turn either side and the value with   ``test_disturbed_interval_recovers``
+0.45 turn off locks u23 one turn            the smallest abs(L12 u23 - L23 u12) is
+high for the rest of the pulse              kept
 ================================  ========  ========================================  ====================================

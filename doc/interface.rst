@@ -70,37 +70,37 @@ Registers
 
 Reset values are those after the reset of the register's own domain.
 
-=======  ================  ====  =======  ==========================================================
-offset   name              type  reset    contents
-=======  ================  ====  =======  ==========================================================
-0x0000   ``ID``            RO    const    0x43425001
-0x0004   ``BRIDGE``        RO    1        bit 0: core in reset, as seen on hclk
-0x0100   ``WINDOW``        RW    256      bits 9:0, W. Bits 1:0 read 0. The written word, as an
-                                          unsigned number, below 32 stores 32 and above 512
-                                          stores 512
-0x0104   ``INTERVAL``      RW    256      bits 15:0, I. A write below 16 stores 16
-0x0108   ``MODE``          RW    0        bits 3:0, beam mode
-0x010C   ``TAU_MODEL``     RW    0        bits 23:0, signed, turns/m, 18 fraction bits
-0x0110   ``SPACING12``     RW    0x0500   bits 15:0, L12, metres UQ8.8
-0x0114   ``SPACING23``     RW    0x0500   bits 15:0, L23, metres UQ8.8
-0x0118   ``WEIGHT12``      RW    0        bits 19:0, w12, per metre, 20 fraction bits
-0x011C   ``WEIGHT23``      RW    0        bits 19:0, w23
-0x0120   ``WEIGHT13``      RW    0        bits 19:0, w13
-0x0124   ``TAU0``          RW    0        bits 23:0, signed, turns/m, 18 fraction bits
-0x0128   ``SCALE``         RW    0        bits 23:0, signed, 12 fraction bits
-0x0140   ``STATUS``        RO    0        bits 9:0 capture count (0 to 512), bit 16 in a pulse
-0x0144   ``RESULTS``       RO    0        bits 31:0, result sets given since the core reset
-0x0180   ``ENERGY``        RO    0        bits 23:0, last res_energy
-0x0184   ``TAU``           RO    0        bits 23:0, last tau, signed
-0x01C0   ``VECTOR0``       RO    0        bits 31:16 amplitude, bits 15:0 phase of vector 0
+=======  =================  ====  =======  ==========================================================
+offset   name               type  reset    contents
+=======  =================  ====  =======  ==========================================================
+0x0000   ``ID``             RO    const    0x43425001
+0x0004   ``BRIDGE``         RO    1        bit 0: core in reset, as seen on hclk
+0x0100   ``WINDOW``         RW    256      bits 9:0, W. Bits 1:0 read 0. The written word, as an
+                                           unsigned number, below 32 stores 32 and above 512
+                                           stores 512
+0x0104   ``INTERVAL``       RW    256      bits 15:0, I. A write below 16 stores 16
+0x0108   ``MODE``           RW    0        bits 3:0, beam mode
+0x010C   ``TAU_MODEL``      RW    0        bits 23:0, signed, turns/m, 18 fraction bits
+0x0110   ``SPACING12``      RW    0x0500   bits 15:0, L12, metres UQ8.8
+0x0114   ``SPACING23``      RW    0x0500   bits 15:0, L23, metres UQ8.8
+0x0118   ``WEIGHT12``       RW    0        bits 19:0, w12, per metre, 20 fraction bits
+0x011C   ``WEIGHT23``       RW    0        bits 19:0, w23
+0x0120   ``WEIGHT13``       RW    0        bits 19:0, w13
+0x0124   ``TAU0``           RW    0        bits 23:0, signed, turns/m, 18 fraction bits
+0x0128   ``SCALE``          RW    0        bits 23:0, signed, 12 fraction bits
+0x0140   ``STATUS``         RO    0        bits 9:0 capture count (0 to 512), bit 16 in a pulse
+0x0144   ``RESULTS``        RO    0        bits 31:0, result sets given since the core reset
+0x0180   ``ENERGY``         RO    0        bits 23:0, last res_energy
+0x0184   ``TAU``            RO    0        bits 23:0, last tau, signed
+0x01C0   ``VECTOR0``        RO    0        bits 31:16 amplitude, bits 15:0 phase of vector 0
 ...      ...
-0x01FC   ``VECTOR15``      RO    0        vector 15, in the order of the specification's
-                                          section Calibration
-0x1000   ``GAIN[e]``       RW    kept     gain table entry e = {beam mode, channel} at 0x1000 + 4e
-0x1400   ``TABLE[k]``      RW    kept     energy table entry k at 0x1400 + 4k
-0x4000   ``CAPTURE[s][w]`` RO    kept     capture word w (0 to 7) of sample s (0 to 511) at
-                                          0x4000 + 32s + 4w
-=======  ================  ====  =======  ==========================================================
+0x01FC   ``VECTOR15``       RO    0        vector 15, in the order of the specification's
+                                           section Calibration
+0x1000   ``GAIN[e]``        RW    kept     gain table entry e = {beam mode, channel} at 0x1000 + 4e
+0x1400   ``TABLE[k]``       RW    kept     energy table entry k at 0x1400 + 4k
+0x4000   ``CAPTURE[s][w]``  RO    kept     capture word w (0 to 7) of sample s (0 to 511) at
+                                           0x4000 + 32s + 4w
+=======  =================  ====  =======  ==========================================================
 
 Unused bits read 0. ``VECTORj`` phases are the CORDIC phases before
 reference subtraction, and amplitudes are those of the specification's

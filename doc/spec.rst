@@ -178,7 +178,7 @@ half a turn of the 24-bit range never reaches in operation.
 Consistency. For three BPMs in line the true differences satisfy
 L12 u23 = L23 u12. The longer adjacent pair (u23 when L23 >= L12,
 otherwise u12) is also tried one turn lower and one turn higher, and the
-candidate with the smallest |L12 u23 - L23 u12| is kept, with ties
+candidate with the smallest ``|L12 u23 - L23 u12|`` is kept, with ties
 preferring no change, then one turn lower. This removes a one-turn error
 that a disturbed interval would otherwise lock into the prediction loop
 when the spacings are unequal.
@@ -436,8 +436,19 @@ units. Two rotations move about 900 cells, so no setting reaches the plan,
 and ``CORDIC_ITER`` is set to 12, the nearest. Closing timing then added
 registered multiplier operands, separate multipliers in the calibration and
 energy units and delay-oriented mapping. The planned size is corrected to
-the measured one: about 66,000 synthesized logic cells, buffers and ties
-aside (76,776 with them), and 82,000 placed cells with about 6,100 flops and
-18,600 buffers and inverters (run place4). The locked size limit allows
-66,000 synthesized logic cells, so the design sits at that limit and any
-further growth needs a smaller structure elsewhere.
+the measured one. With the carry-save calibration products the synthesized
+netlist holds 62,256 logic cells, buffers and ties aside (72,327 with them),
+and 6,265 flops, against the 66,000 logic cells that the locked size limit
+allows (run full1). The routed design holds 80,397 placed cells, with
+1.195 mm2 of cell area at 54% of the core.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8955090. The routed design of run full1 was
+built from it: die 2933.28 x 1466.64 um, core 2872.8 x 1406.16 um, 62,256
+synthesized logic cells, 1.195 mm2 of cell area and 1.003 mm2 of SRAMs,
+54% of the core. The die is sized from the synthesized cell area plus 15%
+and the SRAM area at 53% of the core, twice as wide as tall, with a
+30.24 um margin. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit.

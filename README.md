@@ -13,39 +13,49 @@ output interval (down to 16 cycles) at a fixed latency of 46 cycles. A
 reads back the last 512 samples of each macropulse. The block is one flat
 hard macro in IHP SG13G2 with six two-port and two single-port SRAMs.
 
-![placed layout](doc/placed.png)
+![routed layout](doc/routed.png)
 
-The picture shows the placement density of run `place3` (commit 3efbe05):
-the six delay-line SRAMs in rows along the north and south edges, the gain
-table in the datapath band and the energy table near the east edge.
+The picture is the routed design of run `full1` (RTL of 8955090, flow of
+23f937a), from the flow's final report: the six delay-line SRAMs in rows
+along the north and south edges, the gain table in the west of the datapath
+band and the energy table near the east edge, the samples entering on the
+west edge, results leaving on the east edge and the AHB-Lite pins on the
+north edge.
 
-**The block is not signed off.** The design has been taken through placement
-only. Clock tree, routing, GDS and the full `signoff` run are open, and so is
-setup timing at the slow corner (see *Open items*).
+**The block is not signed off.** Run `full1` went through the whole flow to
+GDS and `signoff` ran on it in both modes at every corner. Setup misses by
+0.36 ns at the slow corner, hold by 0.05 ns at the fast corner, and slew,
+load and fanout limits fail at 27 pins; these and the rest of the misses
+stand in `signoff/pending` with their figures (see *Open items*).
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 8.51 ns | not met: WNS -1.63 ns, TNS -43.8 ns after placement | place4, 20014de |
-| fabric clock | 20 ns | met after placement | place4, 20014de |
-| latency, last sample to energy word | at most 48 cycles, fixed | 46 cycles on every result of all twelve bench runs | function, 3efbe05 |
-| result interval | one set per 16 cycles | 16 cycles, one result per interval | function, 3efbe05 |
-| results bit-exact to the model | every field | 1,557 result sets compared, no mismatch | function, 3efbe05 |
-| die | 2:1 rectangle | 2963.52 x 1481.76 um | place3, 3efbe05 |
-| utilization | 53% | 52.5% planned, 52% placed | place3, 3efbe05 |
-| pins | samples west, results east, AHB north | checked by the floorplan check | place3, 3efbe05 |
-| routing layers | Metal1 to Metal5 signals, TopMetal1 grid | set in the flow, routing not run | |
-| static IR drop | 2% per rail | not measured by sign-off yet | |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 18 of 20 (90%) | function, 3efbe05 |
-| coverage | 90% lines and branches | 98.9% lines, 96.7% branches | function, 3efbe05 |
+| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | not met: WNS -0.357 ns, 48 endpoints, TNS -5.5 ns (sign-off) | full1, 23f937a |
+| core clock after placement | within 5% (-0.43 ns) | -0.41 ns, TNS -2.0 ns | full1 placement (place6 with repair), 0351b4f |
+| hold, every corner | met | not met: -0.045 ns at the fast corner, 4 endpoints (SRAM write enables) | full1, 23f937a |
+| fabric clock | 20 ns | met, 5.9 ns of slack | full1, 23f937a |
+| latency, last sample to energy word | at most 48 cycles, fixed | 46 cycles on every result of all twelve bench runs | full1 sign-off bench, 8955090 |
+| result interval | one set per 16 cycles | 16 cycles | full1 sign-off bench, 8955090 |
+| results bit-exact to the model | every field | every result compared, no mismatch, on RTL and on both netlists | full1 sign-off bench and gatesim |
+| size | at most 66,000 synthesized logic cells | 62,256 logic cells, 72,327 with buffers and ties, 6,265 flops | full1 sign-off size |
+| die | 2:1 rectangle from 53% | 2933.28 x 1466.64 um | full1 |
+| utilization | 53% planned | 50% placed, 54.4% routed | full1 |
+| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | full1 |
+| static IR drop | 2% per rail | 0.06% (0.71 mV) at sign-off, fed over all TopMetal1 straps; the flow's own analysis reads 1.22% | full1, 23f937a |
+| DRC, antennas, routing | clean | 0 violations | full1 sign-off |
+| power | none given | 88.3 mW in the workload run (clock tree 30.6 mW) | full1 sign-off |
+| LVS, equivalence, crossings, gate-level bench | clean | passed | full1 sign-off |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | full1 sign-off and CI dry run, 23f937a |
+| coverage | 90% lines and branches | 99.0% lines, 96.8% branches, in CI | full1 sign-off |
 
 ## Using the repository
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts with OpenROAD and Yosys (with read_slang),
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest, and the
-IHP SG13G2 kit under `$PDK_ROOT`.
+Verilator, Icarus Verilog, KLayout, ImageMagick, Python 3 with NumPy and
+pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -55,8 +65,13 @@ It checks that the generated cases are current and runs the model's tests,
 then runs `signoff` on the bench, mutants and coverage beside the flow, which
 takes the design through placement, and then the early sign-off, the
 floorplan check, the placed-design check and the four-state simulation. It
-takes about 25 minutes on 15 cores. Other targets: `make bench`, `make cases`, `make synth`,
-`make place`, `make doc/placed.png`.
+takes about 20 minutes on 15 cores.
+
+`make signoff` builds the whole flow to GDS from a clean `build/`, runs
+`signoff` on it and then the project's own checks (`make own-checks`), and
+fails when either fails. It takes about two and a half hours, and the
+sign-off run about an hour more. Other targets: `make bench`, `make cases`,
+`make synth`, `make place`, `make finish`, `make doc/routed.png`.
 
 | folder | contents |
 |---|---|
@@ -65,33 +80,48 @@ takes about 25 minutes on 15 cores. Other targets: `make bench`, `make cases`, `
 | `model/` | bit-exact reference model, case generator and model tests |
 | `tests/cases/` | generated bench cases (do not edit) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | flow settings and the team's floorplan, macro, pin, grid, scan and check scripts |
+| `flow/` | flow settings and the team's floorplan, macro, pin, grid, scan, clock, antenna, decap, ECO and check scripts |
 | `scripts/` | own checks for what `signoff` does not measure |
-| `signoff/` | sign-off configuration and the locked targets |
+| `signoff/` | sign-off configuration, the locked targets and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
 
+## RTL freeze
+
+The RTL is frozen at commit 8955090 (`rtl/`, 17 files). Later RTL changes
+need a reason from a report, a review or a failing test, named in their
+commit. The routed design of run `full1` holds 80,397 placed cells, 1.195
+mm2 of cell area and 1.003 mm2 of SRAMs, at 54.4% of the 4.04 mm2 core, in a
+die of 2933.28 x 1466.64 um. The die follows from the synthesized cell area plus
+15% for repair and the clock tree, and the SRAMs, at 53% of the core, with
+a 30.24 um margin (specification, section Floorplan).
+
 ## Open items
 
-- Setup timing at the slow corner is not met after placement (WNS -1.63 ns
-  in place4). The worst paths are full multiplies in one stage in the
-  calibration (24 x 16) and energy interpolation (24 x 12) units, and the
-  shared time-of-flight multiplier (runs/place3.rst).
-- Clock tree, routing, GDS, the full `signoff` run in both modes and the
-  project's own final checks (`make own-checks`) have not been run on this
-  design. A trial tree and global route on place2 are recorded in
-  runs/place2.rst: global routing after repair stopped with GRT-0116 on tie
-  nets along the SRAM pin edges.
-- Mutants pass with no margin (26 of 30). Six survivors have no test yet:
-  two flip a bit below the sign of a compare with zero (CORDIC, energy
-  index) and cannot change a result; two in the time-of-flight consistency
-  step (carry-save test bit 9, and bit 3 of a per-pulse step constant)
-  matter only within 512 LSB of a tie; one (`registers.sv` VECTOR7 load
-  enable) is visible only to a read in the four cycles between vectors 3
-  and 7; and one (`cordic.sv` `partial_first` stuck at 1) needs a pulse that
-  starts while the previous pulse's last interval is still in the CORDIC,
-  with a different window.
-- Size: the synthesized netlist holds about 65,800 logic cells, buffers and
-  ties aside, against the 66,000 that the size check allows (run place4), so
-  the next timing fixes must not add cells.
-- The RTL is not frozen.
+- Setup at the slow corner misses by 0.357 ns at sign-off (48 endpoints,
+  calibration products and the energy index products), and hold by 0.045
+  ns at the fast corner (four SRAM enable and data pins). The flow's own
+  extraction after the ECO read -0.055 ns and -0.033 ns: sign-off extracts
+  the slow corner at 1.12 times the nominal capacitance and the fast one at
+  0.88, and the flow's ECO times at nominal. An extended ECO stage (run
+  full2) made setup worse and was taken out (runs/full2.rst).
+- Slew, load and fanout limits fail at sign-off: the energy-table and
+  delay-line SRAM outputs drive up to 150 fF against 64 fF, the energy-table
+  inputs see slews up to 1.34 ns against 0.60 ns, a placement buffer in
+  the averager drives 17 loads and the hclk root buffer 16 (limit 8).
+  Placement and tree repair use the platform's wire models, whose via
+  resistance is a tenth of the kit's.
+- Hold in the shift mode missed on paths between clk and hclk in full1;
+  `constraints/shift.sdc` now exempts them, because no chain crosses the
+  clocks, and the slack check was run again on full1 with it (runs/full1.rst).
+- Mutants pass with no margin (26 of 30). Of the four survivors, two flip a
+  bit below the sign of a compare with zero and cannot change a result
+  (`cordic.sv` and `energy.sv`), one leaves `cordic.sv` `phase_first`
+  without a reset, which the tool has set aside as harmless in some runs and
+  not in others, and one inverts a low multiplicand bit in a low Booth digit
+  of the calibration's imaginary product, which shows only through a rare
+  rounding change.
+- The bench never reaches a wrap of the 24-bit time-of-flight candidates;
+  the registered wrap flags were checked against the previous RTL by a
+  random co-simulation only (runs/place5.rst).
+- The project's own checks were run on full1 as listed in runs/full1.rst.
