@@ -34,7 +34,7 @@ stand in `signoff/pending` with their figures (see *Open items*).
 |---|---|---|---|
 | core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | not met: WNS -0.357 ns, 48 endpoints, TNS -5.5 ns (sign-off) | full1, 23f937a |
 | core clock after placement | within 5% (-0.43 ns) | -0.41 ns, TNS -2.0 ns | full1 placement (place6 with repair), 0351b4f |
-| hold, every corner | met | not met: -0.045 ns at the fast corner, 4 endpoints (SRAM write enables) | full1, 23f937a |
+| hold, every corner and mode | met | not met: -0.045 ns at the fast corner, 4 endpoints (SRAM enables), func and shift | full1b sign-off, 23f937a |
 | fabric clock | 20 ns | met, 5.9 ns of slack | full1, 23f937a |
 | latency, last sample to energy word | at most 48 cycles, fixed | 46 cycles on every result of all twelve bench runs | full1 sign-off bench, 8955090 |
 | result interval | one set per 16 cycles | 16 cycles | full1 sign-off bench, 8955090 |
@@ -69,8 +69,11 @@ takes about 20 minutes on 15 cores.
 
 `make signoff` builds the whole flow to GDS from a clean `build/`, runs
 `signoff` on it and then the project's own checks (`make own-checks`), and
-fails when either fails. It takes about two and a half hours, and the
-sign-off run about an hour more. Other targets: `make bench`, `make cases`,
+fails when either fails. The flow takes about an hour and a half at 8
+threads (half of it in detailed routing and the ECO's routing), and the
+sign-off run about an hour more. It has not yet been run as one command
+from a clean checkout: run full1 was built by the same flow targets, stage
+by stage, with restarts at the stages that changed (runs/full1.rst). Other targets: `make bench`, `make cases`,
 `make synth`, `make place`, `make finish`, `make doc/routed.png`.
 
 | folder | contents |
@@ -109,11 +112,13 @@ a 30.24 um margin (specification, section Floorplan).
   delay-line SRAM outputs drive up to 150 fF against 64 fF, the energy-table
   inputs see slews up to 1.34 ns against 0.60 ns, a placement buffer in
   the averager drives 17 loads and the hclk root buffer 16 (limit 8).
-  Placement and tree repair use the platform's wire models, whose via
-  resistance is a tenth of the kit's.
-- Hold in the shift mode missed on paths between clk and hclk in full1;
-  `constraints/shift.sdc` now exempts them, because no chain crosses the
-  clocks, and the slack check was run again on full1 with it (runs/full1.rst).
+  Repair before routing judges loads from estimated wires, and the ECO
+  stage repairs only timing and antennas.
+- Hold in the shift mode missed by up to 1.52 ns on paths between clk and
+  hclk in the first sign-off of full1. `constraints/shift.sdc` now gives
+  them no hold check, because no chain crosses the clocks, and in the
+  second sign-off (full1b) shift misses only at the same SRAM enable pins
+  as func (-0.045 ns).
 - Mutants pass with no margin (26 of 30). Of the four survivors, two flip a
   bit below the sign of a compare with zero and cannot change a result
   (`cordic.sv` and `energy.sv`), one leaves `cordic.sv` `phase_first`
