@@ -133,3 +133,19 @@ Own checks
 The physical check's clock report (own script, ``report_clock_skew`` over
 the final SPEF) reads clk insertion 1.81 to 2.91 ns at the slow corner and
 0.89 to 1.36 ns at the fast one, hclk 0.38 to 0.47 ns and 0.17 to 0.22 ns.
+
+Second sign-off (full1b)
+------------------------
+
+The same database with the shift constraints of 3b33390, run with
+``--record`` at ``-j 10`` (55 minutes, ``build/signoff/full1b``)::
+
+    SIGNOFF FAIL corsica_bpm (not signed off): 27 passed; failed: slack, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+The shift mode now misses hold only at the SRAM enable pins that func
+misses (-0.045 ns at the fast corner, 4 endpoints); the paths between clk
+and hclk pass. ``runs/signoff.csv`` holds the recorded figures. The run
+started before ``signoff/pending`` existed; ``--only slack,electrical``
+afterwards (``build/signoff/pending_check``) reads both checks as OPEN
+against its rows.

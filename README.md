@@ -23,10 +23,12 @@ west edge, results leaving on the east edge and the AHB-Lite pins on the
 north edge.
 
 **The block is not signed off.** Run `full1` went through the whole flow to
-GDS and `signoff` ran on it in both modes at every corner. Setup misses by
-0.36 ns at the slow corner, hold by 0.05 ns at the fast corner, and slew,
-load and fanout limits fail at 27 pins; these and the rest of the misses
-stand in `signoff/pending` with their figures (see *Open items*).
+GDS and `signoff` ran on it in both modes at every corner: 27 checks pass,
+among them DRC, LVS, equivalence, routing, antennas, IR drop and the
+gate-level bench. Setup misses by 0.36 ns at the slow corner, hold by
+0.05 ns at the fast corner, and slew, load and fanout limits fail at up to
+27 pins. These stand in `signoff/pending` with their figures, against which
+sign-off reads them as open (see *Open items* and runs/full1.rst).
 
 ## Targets and measured results
 
@@ -65,7 +67,7 @@ It checks that the generated cases are current and runs the model's tests,
 then runs `signoff` on the bench, mutants and coverage beside the flow, which
 takes the design through placement, and then the early sign-off, the
 floorplan check, the placed-design check and the four-state simulation. It
-takes about 20 minutes on 15 cores.
+takes about 20 minutes on 15 cores (1,091 s in the dry run of e95d8ae).
 
 `make signoff` builds the whole flow to GDS from a clean `build/`, runs
 `signoff` on it and then the project's own checks (`make own-checks`), and
