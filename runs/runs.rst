@@ -22,7 +22,7 @@ full1     same                        grt        n/a       n/a        n/a       
 full1     same, routed, extracted     route      -0.36     -2.3       -0.35     0         0      54%
 full1     same, after ECO, flow's     final      -0.06     n/a        -0.03     0         0      54%
 full1     same, sign-off              final      -0.36     -5.5       -0.05     0         0      54%
-full1b    same, sign-off, 3b33390 SDC final      -0.36     -5.5       -0.05     0         0      54%
+full1b    sign-off, 3b33390 SDC       final      -0.36     -5.5       -0.05     0         0      54%
 full2     3b33390 ECO trial           eco        -1.80     n/a        0.03      0         0      n/a
 ========  ==========================  =========  ========  =========  ========  ========  =====  ==============
 
