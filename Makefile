@@ -71,7 +71,9 @@ own-checks:
 
 # full sign-off: the flow to GDS from a clean build, then the command and the
 # own checks; a failing own check fails the target
+# SIGNOFF_ARGS passes options such as --record
+SIGNOFF_JOBS ?= 10
 signoff: finish
-	$(signoff) --out build/signoff/corsica_bpm; status=$$?; \
+	$(signoff) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/corsica_bpm; status=$$?; \
 	scripts/own_checks.sh || status=1; \
 	exit $$status
