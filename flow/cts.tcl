@@ -15,6 +15,10 @@ read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/corner_rc.tcl
 estimate_parasitics -placement
+# In run full1 the worst setup paths at sign-off ran through single-drive
+# gates with 1 to 2.2 ns of slew on long wires, within the kit's 2.5 ns
+# limit. The flow repairs to 1 ns; sign-off keeps the kit's limits.
+set_max_transition 1.0 [current_design]
 repair_design -verbose
 repair_timing_helper
 detailed_placement

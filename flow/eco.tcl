@@ -10,7 +10,8 @@
 # (run full2: setup went from -0.36 to -1.80 ns). So the round changes
 # topology only where the fix is plain without timing:
 # - a clock net above the fanout limit is split (flow/clock_fanout.tcl);
-# - an SRAM output over its load limit gets a buffer beside the pin;
+# - an SRAM output over its load limit gets a buffer beside the pin, and so
+#   does a cell over a limit that has no stronger variant;
 # - a data net above the fanout limit gets buffers by position;
 # - a driver over a slew or load limit is sized up;
 # - setup is repaired by sizing only, which times correctly on the
@@ -93,10 +94,15 @@ proc ::eco_unroute_changed {before} {
     return [dict size $changed]
 }
 
-# the instance terminal of a pin name "instance/PIN"
+# the instance terminal of a pin name "instance/PIN" as the timer prints it;
+# the database keeps the brackets in instance names escaped
 proc ::eco_iterm {pin} {
     set slash [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [regsub -all {[][]} $name {\\&}]]
+    }
     if {$inst eq "NULL"} {
         utl::error FLW 969 "no instance for pin $pin"
     }
@@ -132,9 +138,9 @@ proc ::eco_stronger {master} {
 }
 
 # a buffer that takes over all loads of a net, placed at the given point
-proc ::eco_buffer_loads {net x y name} {
+proc ::eco_buffer_loads {net x y name master} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set output [odb::dbNet_create $block ${name}_net]
     foreach term [$net getITerms] {
         if {[$term isInputSignal]} {
@@ -210,20 +216,23 @@ proc ::eco_limits_repair {violators} {
         } elseif {[[$inst getMaster] isBlock]} {
             # an SRAM output: a buffer beside the pin drives the wire
             set box [$driver getBBox]
-            ::eco_buffer_loads $net [$box xMin] [$box yMin] eco_sram_[$inst getId]_[$net getId]
+            ::eco_buffer_loads $net [$box xMin] [$box yMin] eco_sram_[$inst getId]_[$net getId] sg13g2_buf_4
             incr buffered
         } else {
             set stronger [::eco_stronger [$inst getMaster]]
             if {$stronger eq ""} {
-                utl::warn FLW 972 "$kind miss at $pin left: [$inst getName] has no stronger variant"
-                incr left
+                # a cell with no stronger variant (a delay cell, a complex
+                # gate): a buffer beside it drives the wire
+                lassign [$inst getLocation] x y
+                ::eco_buffer_loads $net $x $y eco_drive_[$inst getId]_[$net getId] sg13g2_buf_8
+                incr buffered
                 continue
             }
             $inst swapMaster [[ord::get_db] findMaster $stronger]
             incr sized
         }
     }
-    utl::info FLW 973 "limits: $sized drivers sized up, $buffered SRAM outputs buffered,\
+    utl::info FLW 973 "limits: $sized drivers sized up, $buffered outputs buffered,\
         $split fanout buffers, $left left"
 }
 
