@@ -61,10 +61,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-# Repair after the tree works to margins: in run full1 the routed wires
-# came out 0.5 ns slower at sign-off's slow corner than the placement
-# estimates, and sign-off's fast corner found hold misses of 45 ps.
-export SETUP_SLACK_MARGIN = 0.1
+# Hold is repaired after the tree to a margin of 50 ps, since sign-off's
+# fast corner found hold misses of 45 ps in run full1. A setup margin of
+# 0.1 ns left setup worse after the tree (-0.39 ns against -0.33 ns
+# without, runs exp_c2 and exp_c3), so setup has none.
 export HOLD_SLACK_MARGIN = 0.05
 export CONSTRAINTS_SDC = constraints/func.sdc
 export POST_CTS_TCL = flow/cts.tcl

@@ -20,7 +20,18 @@ estimate_parasitics -placement
 # limit. The flow repairs to 1 ns; sign-off keeps the kit's limits.
 set_max_transition 1.0 [current_design]
 repair_design -verbose
-repair_timing_helper
+# setup, then chains of rebuffer cells out (flow/buffer_chains.tcl), setup
+# again without new buffers, then hold
+source flow/buffer_chains.tcl
+repair_timing_helper -setup
+set chains [::buffer_chains 4]
+utl::info FLW 975 "rebuffer chains after setup repair: [llength $chains] cells"
+if {[llength $chains] > 0} {
+    remove_buffers {*}$chains
+    repair_timing_helper -setup -skip_buffering
+}
+repair_timing_helper -hold
+utl::info FLW 976 "rebuffer chains after hold repair: [llength [::buffer_chains 4]] cells"
 detailed_placement
 global_connect
 check_placement -verbose

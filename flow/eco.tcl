@@ -17,7 +17,8 @@
 # - setup is repaired by sizing only, which times correctly on the
 #   extracted wires;
 # - hold is repaired by repair_timing, and a pin that still misses gets a
-#   delay cell in front of it.
+#   delay cell in front of it;
+# - any data net that repair left above the fanout limit is split.
 # The legalizer moves only what it must, and every net whose cells are new,
 # resized, moved or connected otherwise is routed again. Antenna violations
 # left after that get antenna-only rounds, two at most. The constraints are
@@ -189,6 +190,28 @@ proc ::eco_split_loads {net name} {
     return $count
 }
 
+# every data net that drives more than eight cells, antenna diodes aside,
+# after timing repair (run exp_eco: hold repair on full1 left five nets
+# above the limit that the check before it had not listed)
+proc ::eco_fanout_all {} {
+    set split 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            continue
+        }
+        set loads 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        if {$loads > 8 && [::eco_driver $net] ne ""} {
+            incr split [::eco_split_loads $net eco_fanout_net[$net getId]]
+        }
+    }
+    return $split
+}
+
 # slew, load and fanout misses from the check's list
 proc ::eco_limits_repair {violators} {
     set sized 0
@@ -242,10 +265,14 @@ proc ::eco_hold_cells {margin} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
     set added 0
-    set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $margin]
-    foreach path $paths {
-        set pin [$path pin]
+    # The path ends die with the next timing query, so their pins are
+    # taken first.
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin] {
+        lappend pins [$path pin]
+    }
+    foreach pin $pins {
         set name [get_full_name $pin]
         set setup [get_property $pin slack_max]
         if {$setup eq "" || $setup < 1.0} {
@@ -313,6 +340,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_ga
     -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap -verbose
 utl::info FLW 963 "delay cells added for hold: [::eco_hold_cells 0.02]"
+utl::info FLW 974 "buffers added for fanout after repair: [::eco_fanout_all]"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 ::eco_refill
