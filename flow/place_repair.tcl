@@ -19,3 +19,4 @@ if {[llength $chains] > 0} {
 }
 detailed_placement
 check_placement -verbose
+source flow/supplies.tcl
