@@ -24,10 +24,23 @@ full1     same, after ECO, flow's     final      -0.06     n/a        -0.03     
 full1     same, sign-off              final      -0.36     -5.5       -0.05     0         0      54%
 full1b    sign-off, 3b33390 SDC       final      -0.36     -5.5       -0.05     0         0      54%
 full2     3b33390 ECO trial           eco        -1.80     n/a        0.03      0         0      n/a
+exp_eco   097a678 ECO on full1        eco        -0.32     n/a        0.02      0         0      n/a
+clean1    09b10e6, stopped            cts        -1.12     n/a        0.05      n/a       n/a    n/a
+exp_c2    58589d0, margin 0.1 ns      cts        -0.39     n/a        0.05      n/a       n/a    n/a
+exp_c3    58589d0                     cts        -0.33     n/a        0.05      n/a       n/a    n/a
+clean2    8955090, 58589d0            placement  -0.30     -1.3       n/a       n/a       n/a    n/a
+clean2    same                        cts        -0.33     n/a        0.05      n/a       n/a    n/a
+clean2    same                        grt        n/a       n/a        n/a       0         n/a    n/a
+clean2    same, routed, extracted     route      -0.42     n/a        -0.04     0         0      n/a
+clean2    same, after ECO, flow's     final      -0.20     n/a        0.04      0         0      n/a
+clean2    same, sign-off              final      -0.20     -0.72      0.04      0         0      54.7%
 ========  ==========================  =========  ========  =========  ========  ========  =====  ==============
 
-Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed).
+Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone).
 
-Sign-off figures of full1 are at its slow corner (1.08 V, 125 C, extraction
-at maximum capacitance); the flow's own figures use nominal extraction.
+Sign-off figures are at its slow corner (1.08 V, 125 C, extraction at
+1.12 times the nominal capacitance). The flow's own figures use nominal
+extraction up to full2; from exp_eco on, the flow's check extracts at
+sign-off's corner model, and from clean1 on, placement and the tree use
+wire models at that model too.
 TNS from sign-off is the sum over the failing endpoints.
