@@ -439,16 +439,16 @@ energy units and delay-oriented mapping. The planned size is corrected to
 the measured one. With the carry-save calibration products the synthesized
 netlist holds 62,256 logic cells, buffers and ties aside (72,327 with them),
 and 6,265 flops, against the 66,000 logic cells that the locked size limit
-allows (run full1). The routed design holds 80,397 placed cells, with
-1.195 mm2 of cell area at 54% of the core.
+allows (run full1). The routed design of run clean2 holds 80,986 placed
+cells, with 1.208 mm2 of cell area at 54.7% of the core.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8955090. The routed design of run full1 was
-built from it: die 2933.28 x 1466.64 um, core 2872.8 x 1406.16 um, 62,256
-synthesized logic cells, 1.195 mm2 of cell area and 1.003 mm2 of SRAMs,
-54% of the core. The die is sized from the synthesized cell area plus 15%
+The RTL is frozen at commit 8955090. The routed designs of runs full1 and
+clean2 were built from it; clean2: die 2933.28 x 1466.64 um, core 2872.8 x
+1406.16 um, 62,256 synthesized logic cells, 1.208 mm2 of cell area and
+1.003 mm2 of SRAMs, 54.7% of the core. The die is sized from the synthesized cell area plus 15%
 and the SRAM area at 53% of the core, twice as wide as tall, with a
 30.24 um margin. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
