@@ -70,7 +70,7 @@ It checks that the generated cases are current and runs the model's tests,
 then runs `signoff` on the bench, mutants and coverage beside the flow, which
 takes the design through placement, and then the early sign-off, the
 floorplan check, the placed-design check and the four-state simulation. It
-takes about 20 minutes on 15 cores (1,091 s in the dry run of e95d8ae).
+takes about 20 minutes on 15 cores (1,044 s in the dry run of 8cbab65).
 
 `make signoff` builds the whole flow to GDS from a clean `build/`, runs
 `signoff` on it (`SIGNOFF_JOBS`, default 10; `SIGNOFF_ARGS=--record` writes
