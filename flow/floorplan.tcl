@@ -84,13 +84,15 @@ foreach inst [$block getInsts] {
 }
 
 # die size
-# Cells and macros fill 53% of the core. The die is twice as wide as it is
-# tall, and the core is the die less a 30.24 um margin (eight rows) all round,
-# so that the rows start on the site grid. The core height steps by four rows,
-# which keeps its width a whole number of sites.
-# Repair and buffering for the fanout limit of 8 added 13% to the cell area
-# in the first placement, and the clock tree adds more, so the core is sized
-# for the synthesized cells plus 15%.
+# The outline is fixed at the figures of the RTL freeze (specification,
+# sections Floorplan and RTL freeze), so that a later RTL change does not move
+# it. The core is the die less a 30.24 um margin (eight rows) all round.
+set width 2933.28
+set height 1466.64
+set margin 30.24
+set ::env(DIE_AREA) [list 0 0 $width $height]
+set ::env(CORE_AREA) [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -102,16 +104,5 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $size}]
     }
 }
-set growth 1.15
-set area [expr {$cell_area * $growth + $macro_area}]
-set utilization 0.53
-set margin 30.24
-set core_step 15.12
-set target [expr {$area / $utilization}]
-set height [expr {($margin * 6 + sqrt(pow($margin * 6, 2) - 8 * (4 * pow($margin, 2) - $target))) / 4}]
-set height [expr {2 * $margin + $core_step * round(($height - 2 * $margin) / $core_step)}]
-set width [expr {2 * $height}]
-set ::env(DIE_AREA) [list 0 0 $width $height]
-set ::env(CORE_AREA) [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-utl::info FLW 901 [format "cell area %.0f um2 with growth, macro area %.0f um2, die %.2f x %.2f um, planned utilization %.1f%%" \
-    [expr {$cell_area * $growth}] $macro_area $width $height [expr {100 * $area / (($width - 2 * $margin) * ($height - 2 * $margin))}]]
+utl::info FLW 901 [format "synthesized cell area %.0f um2, macro area %.0f um2, die %.2f x %.2f um, %.1f%% of the core" \
+    $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]

@@ -14,8 +14,6 @@ foreach argument $::env(PHYSICAL_ARGS) {
 }
 set target 53.0
 set band 3.0
-set aspect_target 2.0
-set aspect_band 0.01
 
 proc fail {message} {
     puts "FAIL physical: $message"
@@ -58,13 +56,10 @@ if {$core_area <= 0 || $cell_area <= 0} {
     fail "no core or no placed cells in $odb"
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set aspect [expr {double([$die dx]) / [$die dy]}]
 
 puts [format "%-28s %12s  %s" figure value limit]
 puts [format "%-28s %12.1f" "die width um" [expr {double([$die dx]) / $dbu}]]
 puts [format "%-28s %12.1f" "die height um" [expr {double([$die dy]) / $dbu}]]
-puts [format "%-28s %12.4f  %.2f to %.2f" "die aspect" $aspect \
-    [expr {$aspect_target * (1 - $aspect_band)}] [expr {$aspect_target * (1 + $aspect_band)}]]
 puts [format "%-28s %12.0f" "core area um2" $core_area]
 puts [format "%-28s %12.0f" "standard cell area um2" $cell_area]
 puts [format "%-28s %12.0f" "macro area um2" $macro_area]
@@ -74,9 +69,6 @@ puts [format "%-28s %12.2f  %.1f to %.1f" "utilization %" $utilization \
 set problems {}
 if {abs($utilization - $target) > $band} {
     lappend problems [format "utilization %.2f%% outside %.1f +/- %.1f points" $utilization $target $band]
-}
-if {abs($aspect / $aspect_target - 1) > $aspect_band} {
-    lappend problems [format "die aspect %.4f is not 2:1 within 1%%" $aspect]
 }
 
 # a built clock tree leaves each clock port with a few loads, at most the kit's fanout limit
@@ -169,4 +161,4 @@ if {[llength $trees] < 2} {
 if {[llength $problems]} {
     fail [join $problems "; "]
 }
-puts [format "PASS physical: utilization %.2f%%, die aspect %.4f" $utilization $aspect]
+puts [format "PASS physical: utilization %.2f%%" $utilization]
