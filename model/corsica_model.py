@@ -12,6 +12,7 @@ CHANNELS = 13
 REFERENCE = 12
 TURN = 1 << 16
 LATENCY_BASE = 40
+ROTATION_STAGES = 8
 
 # vector order of the CORDIC and the VECTOR registers, None is a BPM sum
 VECTOR_SOURCES = (12, 0, 1, 2, 3, None, 4, 5, 6, 7, None, 8, 9, 10, 11, None)
@@ -40,7 +41,8 @@ def round_shift(value, shift):
 
 
 def latency(iterations):
-    return LATENCY_BASE + (iterations + 1) // 2
+    assert 12 <= iterations <= 16
+    return LATENCY_BASE + ROTATION_STAGES
 
 
 # cordic constants

@@ -25,7 +25,12 @@ module cordic #(
   output logic [15:0] amplitude_phase
 );
 
-  localparam int STAGES = (CORDIC_ITER + 1) / 2;
+  // Eight rotation stages at every accepted count: the first CORDIC_ITER - 8
+  // take two micro-rotations and the rest one, so that the latency is 48
+  // cycles from 12 to 16 rotations. Two dependent rotations missed the clock
+  // at the slow corner after routing.
+  localparam int STAGES = 8;
+  localparam int DOUBLES = CORDIC_ITER - STAGES;
 
   // round(2^26 / K) for the rotation count
   localparam logic [25:0] GAIN_NUMERATOR = CORDIC_ITER == 12 ? 26'd40752056 : 26'd40752055;
@@ -146,10 +151,11 @@ module cordic #(
     end
   end
 
-  // two micro-rotations a stage, the last stage of an odd count does one
+  // two micro-rotations in each of the first DOUBLES stages, one in the others
   for (genvar stage = 0; stage < STAGES; stage++) begin : rotation
-    localparam int FIRST = 2 * stage;
-    localparam int SECOND = 2 * stage + 1;
+    localparam int FIRST = stage < DOUBLES ? 2 * stage : stage + DOUBLES;
+    localparam int SECOND = FIRST + 1;
+    localparam bit TWO = stage < DOUBLES;
 
     logic signed [27:0] middle_x;
     logic signed [27:0] middle_y;
@@ -189,7 +195,7 @@ module cordic #(
     assign turn_down = ~middle_y[27];
 
     always_comb begin
-      if (SECOND >= CORDIC_ITER) begin
+      if (!TWO) begin
         final_x = middle_x;
         final_y = middle_y;
         final_z = middle_z;

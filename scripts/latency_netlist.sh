@@ -38,7 +38,8 @@ top=$(sed -n 6p <<< "$settings")
 iterations=$(grep -v '^//' tests/cases/workload.info.hex | sed -n 4p)
 [ -n "$iterations" ] || fail "no CORDIC_ITER in tests/cases/workload.info.hex"
 iterations=$((16#$iterations))
-expected=$((40 + (iterations + 1) / 2))
+expected=$(python3 -c "import sys; sys.path.insert(0, 'model'); import corsica_model; print(corsica_model.latency($iterations))") \
+    || fail "the model gives no latency"
 
 # cell models from the Liberty, SRAMs from the kit's functional models
 mkdir -p "$work"
