@@ -63,8 +63,8 @@
       "+test=energy_edges",
       "+test=windows",
       "+test=unwrap +then=extremes",
-      "+test=tables",
-      "+test=capture",
+      "+test=tables +then=spacing,rounding",
+      "+test=capture +then=wrap",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both +verilator+rand+reset+2",

@@ -1,9 +1,12 @@
 """Writes the testbench cases in tests/cases/ from the reference model."""
 
+import dataclasses
+import itertools
 import math
 from dataclasses import dataclass, field
 from fractions import Fraction
 from pathlib import Path
+from unittest import mock
 
 import numpy as np
 
@@ -55,6 +58,14 @@ READ = 1 << 31
 # place configuration writes. A table access can also wait one interval for the sequencer.
 COMMAND_CYCLES = 64
 TABLE_CYCLES = 96
+
+# a single write through the bridge takes 14 to 19 clk cycles, and the bench fails any
+# configuration write that ends after the next pulse start
+WRITE_CYCLES = 19
+
+# register parts that each later stage takes from the pulse copy
+FLIGHT_PART = ("tau_model", "spacing12", "spacing23", "weight12", "weight23", "weight13")
+ENERGY_PART = ("tau0", "scale")
 
 
 def fixed(value, fraction_bits, width):
@@ -147,10 +158,12 @@ class Command:
 
 
 class Case:
-    def __init__(self, name, seed, capture=False):
+    def __init__(self, name, seed, capture=False, command_cycles=COMMAND_CYCLES, in_range=True):
         self.name = name
         self.random = np.random.default_rng(seed)
         self.capture = capture
+        self.command_cycles = command_cycles
+        self.in_range = in_range
         self.reference_arrival = self.random.uniform()
         self.arrival = self.random.uniform()
         self.gates = []
@@ -214,6 +227,13 @@ class Case:
         self.ends.append(start + length - 1)
         return start
 
+    def sample_pulse(self, rows):
+        """A pulse of given sample words rather than a beam."""
+        start = self.now()
+        self.pulses.append(model.Pulse(start, self.append(rows, 1), model.Config(**self.registers)))
+        self.ends.append(self.now() - 1)
+        return start
+
     # bus
 
     def write(self, index, address, data, kind="register"):
@@ -261,7 +281,7 @@ class Case:
             if command.index == 0:
                 continue
             issue = max(command.index, time)
-            time = command.finish = issue + (TABLE_CYCLES if command.kind == "table" else COMMAND_CYCLES)
+            time = command.finish = issue + (TABLE_CYCLES if command.kind == "table" else self.command_cycles)
 
     # checks on the case itself
 
@@ -283,9 +303,11 @@ class Case:
             if command.kind == "capture":
                 assert not any(start <= command.finish and end >= command.index
                                for start, end in zip(starts, self.ends)), (self.name, command)
-        for result in results:
-            for value in (result.u12, result.u23, result.p12, result.p23):
-                assert abs(value) < (1 << 23) - (1 << 17)
+        # in operation the unwrapped values and predictions stay clear of the 24-bit wrap
+        if self.in_range:
+            for result in results:
+                for value in (result.u12, result.u23, result.p12, result.p23):
+                    assert abs(value) < (1 << 23) - (1 << 17)
         for name, column in (("energy", [r.energy for r in results]),
                              ("phase", [r.phase_word for r in results]),
                              ("amplitude", [r.amplitude_word for r in results])):
@@ -686,11 +708,269 @@ def extremes():
     return case
 
 
+def pulse_results(case, pulse, config=None):
+    """Results of one pulse of a case run alone, with its own or another configuration."""
+    alone = dataclasses.replace(pulse, config=config or pulse.config)
+    return model.run([alone], case.gains, case.table, ITERATIONS)
+
+
+def check_stage_parts(case, first, second):
+    """Asserts that either pulse, run with a part of the other's copy, gives other results."""
+    for names in (FLIGHT_PART, ENERGY_PART):
+        for pulse, other in ((first, second), (second, first)):
+            mixed = dataclasses.replace(pulse.config, **{name: getattr(other.config, name) for name in names})
+            assert mixed != pulse.config, (case.name, pulse.start, names)
+            assert ([r.energy for r in pulse_results(case, pulse, mixed)]
+                    != [r.energy for r in pulse_results(case, pulse)]), (case.name, pulse.start, names)
+
+    # the factor of the other window scales every amplitude by W / W', so none may be 0
+    # or saturated
+    if first.config.window != second.config.window:
+        for pulse in (first, second):
+            for result in pulse_results(case, pulse):
+                assert all(0 < amplitude < 0xFFFF for amplitude in result.amplitudes), (case.name, pulse.start)
+
+
+def spacing():
+    case = Case("spacing", 10, command_cycles=WRITE_CYCLES)
+    spacing12, spacing23 = 3.0, 3.5
+    tau = tau_of_energy(50_000)
+    beam = Beam((tau, tau_of_energy(50_100)), spacing12, spacing23, level=3000.0,
+                positions=((0.6, -0.2), (0.1, 0.4), (-0.5, 0.3)))
+    case.setup(settings(32, 16, 9, tau * 1.01, spacing12, spacing23))
+    case.idle(16)
+
+    # every change of settings goes out as one write sequence
+    def write_settings(index, values):
+        written = len(case.commands)
+        case.configure(index, values)
+        return len(case.commands) - written
+
+    # pulses of 40 samples at W = 32 with one window each; the bridge completes two writes
+    # before the next pulse starts, so every pulse changes one register of the time of
+    # flight and one of the energy unit
+    steps = (("tau_model", 65536, "tau0", 10486), ("spacing12", 64, "scale", -1229),
+             ("spacing23", 64, "tau0", -18350), ("weight12", 7000, "scale", 2048),
+             ("weight23", -8000, "tau0", 13107), ("weight13", 10000, "scale", -819))
+    plan = [(1, step, 1) for step in steps] + [(4, step, -1) for step in steps]
+    start = case.pulse(40, beam)
+    for gap, (flight_name, flight_step, energy_name, energy_step), sign in plan:
+        values = {flight_name: case.registers[flight_name] + sign * flight_step,
+                  energy_name: case.registers[energy_name] + sign * energy_step}
+        assert write_settings(after(start, 2), {name: value & ((1 << WIDTHS[name]) - 1)
+                                                for name, value in values.items()}) == 2
+        case.idle(gap)
+        start = case.pulse(40, beam)
+    train = len(case.pulses)
+
+    # a pulse at W = 512 holds one window, and all its successor's settings are written
+    # during it; a 512-sample pulse and a 1-cycle gap put the next first strobe 33 cycles
+    # after its own
+    slow = Beam((tau_of_energy(48_000), tau_of_energy(48_100)), 3.1, 3.4, level=2000.0,
+                positions=((-0.3, 0.5), (0.4, -0.1), (0.2, 0.2)))
+    for number, (length, gap) in enumerate(((512, 1), (520, 1), (512, 4), (520, 4))):
+        case.idle(50)
+        write_settings(case.now(), settings(512, 16, 9, tau * (1.01 - 0.01 * number), spacing12, spacing23))
+        case.idle(400)
+        start = case.pulse(length, beam)
+        assert write_settings(after(start, 2), settings(32, 16, 9, tau_of_energy(48_000) * 0.99, 3.1, 3.4,
+                                                        1.96 + 0.01 * number, 16.2)) == 9
+        case.idle(gap)
+        case.pulse(strobe_length(32, 16, 6), slow)
+    case.finish()
+
+    firsts = [pulse.start + pulse.config.window - 1 for pulse in case.pulses]
+    spacings = []
+    for number in range(len(case.pulses) - 1):
+        if firsts[number + 1] - firsts[number] < 100:
+            check_stage_parts(case, case.pulses[number], case.pulses[number + 1])
+            spacings.append(firsts[number + 1] - firsts[number])
+    assert len(spacings) == len(plan) + 4 and min(spacings) == 33
+    print(f"spacing: {train} pulses at W = 32 and 4 pairs from W = 512, first strobes "
+          f"{min(spacings)} to {max(spacings)} cycles apart")
+    return case
+
+
+def consistent_before_wrap(u12, u23, spacing12, spacing23):
+    """Consistency step that judges each candidate before its 24-bit wrap."""
+    best = None
+    for turns in model.CONSISTENCY_ORDER:
+        if spacing23 >= spacing12:
+            candidate = (u12, u23 + turns * model.TURN)
+        else:
+            candidate = (u12 + turns * model.TURN, u23)
+        error = abs(spacing12 * candidate[1] - spacing23 * candidate[0])
+        if best is None or error < best[0]:
+            best = (error, tuple(model.to_signed(value, 24) for value in candidate))
+    return best[1]
+
+
+def wrap():
+    case = Case("wrap", 11, in_range=False)
+    window, interval, count = 64, 32, 40
+    limit = (1 << 23) - 1
+
+    # the longer pair's difference rises from 124.8 to 132 turns and crosses the 24-bit
+    # wrap at 128, for each pair and for negative tau; the predictions saturate there
+    plans = ((10.0, 60.0, 2.08, 2.20, TABLE_TAU0), (60.0, 10.0, 2.08, 2.20, TABLE_TAU0),
+             (10.0, 60.0, -2.08, -2.20, -2.4))
+    case.idle(16)
+    for number, (spacing12, spacing23, tau_start, tau_end, tau0) in enumerate(plans):
+        values = settings(window, interval, number, tau_start, spacing12, spacing23, tau0)
+        if number == 0:
+            case.setup(values)
+        else:
+            case.configure(after(start), values)
+        beam = Beam((tau_start, tau_end), spacing12, spacing23,
+                    positions=((0.2, 0.1 * number), (0.0, -0.3), (-0.2, 0.2)))
+        start = case.pulse(strobe_length(window, interval, count), beam)
+        case.idle(60)
+
+    # weights of about 1 per metre saturate tau, and with it both predictions
+    values = settings(window, interval, 3, 2.1, 10.0, 60.0) | {"weight12": 0xFFFFF, "weight23": 0xFFFFF,
+                                                                "weight13": 0xFFFFF}
+    case.configure(after(start), values)
+    case.pulse(strobe_length(window, interval, 8), Beam((2.1, 2.1), 10.0, 60.0))
+    case.finish()
+
+    pulses = [[r for r in case.results if r.pulse == p] for p in range(4)]
+    for results, longer in ((pulses[0], "u23"), (pulses[1], "u12"), (pulses[2], "u23")):
+        values = [getattr(r, longer) for r in results]
+        assert any(abs(value) >= 127 * model.TURN for value in values)
+        assert any(abs(r.p12) >= limit or abs(r.p23) >= limit for r in results)
+    assert all(r.tau == limit for r in pulses[3])
+    with mock.patch.object(model, "consistent", consistent_before_wrap):
+        before = model.run(case.pulses, case.gains, case.table, ITERATIONS)
+    changed = [r.pulse for r, other in zip(case.results, before) if r.energy != other.energy]
+    assert all(p in changed for p in range(3))
+    edge = sum(1 for r in case.results if max(abs(r.u12), abs(r.u23)) >= 127 * model.TURN)
+    print(f"wrap: longer pair within a turn of the 24-bit limit in {edge} result sets; "
+          f"{len(changed)} energies change if candidates are judged before the wrap")
+    return case
+
+
+def booth_product(multiplicand, multiplier, flip=None):
+    """multiplicand times the signed 16-bit multiplier from radix-4 Booth rows, as the
+    calibration unit forms them; flip = (digit, bit) inverts one multiplicand bit in
+    that digit's row when it selects the single multiple."""
+    triples = (multiplier & 0xFFFF) << 1
+    total = 0
+    for digit in range(8):
+        low, middle, high = (triples >> (2 * digit + k) & 1 for k in range(3))
+        row = 0
+        if middle ^ low:
+            row = multiplicand ^ (1 << flip[1]) if flip and flip[0] == digit else multiplicand
+        elif high ^ middle:
+            row = 2 * multiplicand
+        if high and not (middle and low):
+            row = -row
+        total += row << (2 * digit)
+    return total
+
+
+def calibrate_flipped(sums, gain_word, product, digit, bit):
+    """Calibration with one Booth row bit inverted in one of the four real products."""
+    operands = {"ir": (sums[0], gain_word >> 16), "qi": (sums[1], gain_word), "ii": (sums[0], gain_word),
+                "qr": (sums[1], gain_word >> 16)}
+    value = {name: booth_product(a, b, (digit, bit) if name == product else None)
+             for name, (a, b) in operands.items()}
+    return (model.round_shift(value["ir"] - value["qi"], 14),
+            model.round_shift(value["ii"] + value["qr"], 14))
+
+
+def round_even(values, shift):
+    quotient = values >> shift
+    remainder = values - (quotient << shift)
+    half = 1 << (shift - 1)
+    return quotient + ((remainder > half) | ((remainder == half) & (quotient & 1 == 1)))
+
+
+def rounding():
+    """Calibrated electrodes whose imaginary part sits at a rounding edge of S_I g_i."""
+    case = Case("rounding", 12)
+    window, mode, count = 32, 5, 24
+    digit, bit = 1, 2
+    spacing12, spacing23 = 3.0, 3.5
+    tau_start, tau_end = 2.50, 2.53
+    search = 96
+
+    # every electrode gain of the mode takes the single multiple in the digit, which
+    # reads gain bits 2d + 1 to 2d - 1
+    for channel in range(12):
+        entry = mode << 4 | channel
+        if (case.gains[entry] >> (2 * digit) & 1) == (case.gains[entry] >> (2 * digit - 1) & 1):
+            case.gains[entry] ^= 1 << (2 * digit - 1)
+
+    case.setup(settings(window, window, mode, tau_start, spacing12, spacing23))
+    case.idle(16)
+
+    # One window per interval, each summing one sample at phase 0 (I) and one at phase 3
+    # (Q) per channel. The sums of the electrodes are searched near the beam's vectors so
+    # that the inverted bit moves all four imaginary parts of a bpm the same way, and
+    # turns the phase of the bpm sum.
+    offsets = np.arange(-search, search + 1)
+    rows = np.zeros((window * count, model.CHANNELS), dtype=np.int64)
+    for interval in range(count):
+        tau = tau_start + (tau_end - tau_start) * interval / count
+        arrivals = (0.21, 0.21 + spacing12 * tau, 0.21 + (spacing12 + spacing23) * tau)
+        direction = 1 if interval % 2 else -1
+        first = interval * window
+        rows[first, model.REFERENCE] = 6000
+        rows[first + 2, model.REFERENCE] = -6000
+        rows[first + 3, model.REFERENCE] = 3000
+        for bpm in range(3):
+            choices = []
+            for channel in range(4 * bpm, 4 * bpm + 4):
+                gain_word = case.gains[mode << 4 | channel]
+                gain_real = model.to_signed(gain_word >> 16, 16)
+                gain_imag = model.to_signed(gain_word, 16)
+                level = 300.0 + 40.0 * channel + 5.0 * interval
+                turn = 2 * math.pi * arrivals[bpm]
+                target = level * complex(math.cos(turn), -math.sin(turn)) / complex(gain_real, gain_imag) * (1 << 14)
+                sum_i = round(target.real) + offsets[:, None]
+                sum_q = round(target.imag) + offsets[None, :]
+                exact = sum_i * gain_imag + sum_q * gain_real
+
+                # the inverted bit moves the row by 2^bit toward its other value, negated
+                # where the digit subtracts, and the row stands 2d bits up
+                sign = np.where(sum_i >> bit & 1, -1, 1) * (-1 if gain_word >> (2 * digit + 1) & 1 else 1)
+                moved = round_even(exact + (sign << (2 * digit + bit)), 14) - round_even(exact, 14)
+                found = sorted(zip(*np.nonzero(moved == direction)),
+                               key=lambda k: abs(offsets[k[0]]) + abs(offsets[k[1]]))
+                choices.append([(int(sum_i[i, 0]), int(sum_q[0, q]), gain_word) for i, q in found[:4]])
+            for picks in itertools.product(*choices):
+                vectors = [model.calibrate(sums[:2], sums[2]) for sums in picks]
+                flipped = [calibrate_flipped(sums[:2], sums[2], "ii", digit, bit) for sums in picks]
+                assert all(after == (before[0], before[1] + direction) for before, after in zip(vectors, flipped))
+                total = [sum(v[k] for v in vectors) for k in range(2)]
+                moved_total = (total[0], total[1] + 4 * direction)
+                if model.cordic(*total, ITERATIONS)[1] != model.cordic(*moved_total, ITERATIONS)[1]:
+                    break
+            else:
+                raise AssertionError(("no sums turn the phase of bpm", bpm + 1, "in interval", interval))
+            for channel, (chosen_i, chosen_q, _) in zip(range(4 * bpm, 4 * bpm + 4), picks):
+                rows[first, channel] = chosen_i
+                rows[first + 3, channel] = chosen_q
+    case.sample_pulse(rows)
+    case.idle(40)
+    case.finish()
+
+    flipped = lambda sums, gain_word: calibrate_flipped(sums, gain_word, "ii", digit, bit)
+    with mock.patch.object(model, "calibrate", flipped):
+        mutated = model.run(case.pulses, case.gains, case.table, ITERATIONS)
+    changed = sum(1 for r, other in zip(case.results, mutated) if r.phase_word != other.phase_word)
+    assert changed == len(case.results)
+    assert case.results[-1].vector_words() != mutated[-1].vector_words()
+    print(f"rounding: digit {digit} bit {bit} of S_I g_i inverted changes the phases of "
+          f"{changed} of {len(case.results)} result sets")
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     print(f"CORDIC_ITER {ITERATIONS}, latency {LATENCY}, C {model.amplitude_constant(ITERATIONS)}")
     for build in (workload, window512, gaps, energy_edges, windows, unwrap, tables, capture,
-                  extremes):
+                  extremes, spacing, wrap, rounding):
         build().save()
 
 

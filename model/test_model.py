@@ -1,3 +1,5 @@
+import copy
+import dataclasses
 import math
 import random
 from fractions import Fraction
@@ -5,6 +7,7 @@ from fractions import Fraction
 import pytest
 
 import corsica_model as model
+import gen_cases
 
 UNITY_GAINS = [0x4000 << 16] * 256
 LINEAR_TABLE = [200_000 - 777 * k for k in range(256)]
@@ -254,3 +257,54 @@ def test_ties_fail_with_upper_unwrap(monkeypatch):
     monkeypatch.setattr(model, "unwrap", lambda d, p: p + (d - p + 32767) % model.TURN - 32767)
     with pytest.raises(AssertionError):
         check_ties()
+
+
+# consecutive pulses with new settings
+
+@pytest.fixture(scope="module")
+def spacing_case():
+    return gen_cases.spacing()
+
+
+def result_fields(results):
+    return [(r.index, r.energy, r.phase_word, r.amplitude_word, r.tau) for r in results]
+
+
+def check_spacing(case):
+    """Every pulse gives the results of its own settings, and its neighbours' differ."""
+    results = model.run(case.pulses, case.gains, case.table, gen_cases.ITERATIONS)
+    firsts = [pulse.start + pulse.config.window - 1 for pulse in case.pulses]
+    spacings = []
+    for number, pulse in enumerate(case.pulses):
+        own = result_fields(r for r in results if r.pulse == number)
+        assert own and own == result_fields(gen_cases.pulse_results(case, pulse))
+        if number > 0 and firsts[number] - firsts[number - 1] < 100:
+            spacings.append(firsts[number] - firsts[number - 1])
+            gen_cases.check_stage_parts(case, case.pulses[number - 1], pulse)
+    assert len(spacings) == 16 and min(spacings) == 33
+
+
+def test_spacing(spacing_case):
+    check_spacing(spacing_case)
+
+
+def test_spacing_fails_with_energy_settings_carried_over(monkeypatch, spacing_case):
+    run = model.run
+
+    def carried(pulses, gains, table, iterations=14, consistency=True):
+        late = [pulses[0]] + [dataclasses.replace(pulse, config=dataclasses.replace(
+            pulse.config, tau0=before.config.tau0, scale=before.config.scale))
+            for before, pulse in zip(pulses, pulses[1:])]
+        return run(late, gains, table, iterations, consistency)
+
+    monkeypatch.setattr(model, "run", carried)
+    with pytest.raises(AssertionError):
+        check_spacing(spacing_case)
+
+
+def test_spacing_fails_without_new_settings(spacing_case):
+    unchanged = copy.copy(spacing_case)
+    unchanged.pulses = list(spacing_case.pulses)
+    unchanged.pulses[1] = dataclasses.replace(unchanged.pulses[1], config=unchanged.pulses[0].config)
+    with pytest.raises(AssertionError):
+        check_spacing(unchanged)
