@@ -42,10 +42,10 @@ Results
 
 ``res_valid`` is high for exactly one cycle per interval. In that cycle
 ``res_energy``, ``res_phase`` and ``res_amp`` carry the interval's results,
-and they hold them until the next strobe. The strobe comes exactly 40 +
-ceil(CORDIC_ITER / 2) cycles (46 at the design's 12 rotations) after the cycle in which
-the last sample of the window was in the input register, that is, that
-many rising edges after the edge that captured the sample at the pins.
+and they hold them until the next strobe. The strobe comes exactly 48
+cycles after the cycle in which the last sample of the window was in the
+input register, that is, that many rising edges after the edge that
+captured the sample at the pins.
 There is no backpressure. After a core reset all three result buses are 0.
 
 Bus transfers
@@ -88,7 +88,10 @@ offset   name               type  reset    contents
 0x0120   ``WEIGHT13``       RW    0        bits 19:0, w13
 0x0124   ``TAU0``           RW    0        bits 23:0, signed, turns/m, 18 fraction bits
 0x0128   ``SCALE``          RW    0        bits 23:0, signed, 12 fraction bits
-0x0140   ``STATUS``         RO    0        bits 9:0 capture count (0 to 512), bit 16 in a pulse
+0x013C   ``COMMIT``         WO    none     a write of any value copies the staging set into the
+                                           active set. Reads 0
+0x0140   ``STATUS``         RO    0        bits 9:0 capture count (0 to 512), bit 16 in a pulse,
+                                           bit 17 busy (section Macropulse of the specification)
 0x0144   ``RESULTS``        RO    0        bits 31:0, result sets given since the core reset
 0x0180   ``ENERGY``         RO    0        bits 23:0, last res_energy
 0x0184   ``TAU``            RO    0        bits 23:0, last tau, signed
@@ -110,6 +113,20 @@ up to 15 cycles earlier, so a word is always one vector of one interval,
 but a sequence of reads can mix two intervals. Reading ``RESULTS`` before
 and after such a sequence shows whether it did.
 
+Registers 0x0100 to 0x0128 form the staging set, and a read returns the
+staging value. The pipeline uses the active set, which a write to
+``COMMIT`` loads from the whole staging set in the cycle in which the core
+side makes that write (the commit cycle). A pulse whose sample 0 is in the
+input register in a cycle after the commit cycle runs with the new active
+set, and any earlier pulse with the old one. The active set cannot be read,
+and the core reset gives it the reset values of the table, as it does the
+staging set. Because the bridge makes one access at a time, a commit
+includes every staging write made before it. Seen from the ports, a pulse
+whose sample 0 is registered before the ``hclk`` edge that ends the
+``COMMIT`` address phase runs with the old set, one whose sample 0 is
+registered after the edge that ends its OKAY runs with the new set, and one
+in between runs with either set, always whole.
+
 Capture
 ~~~~~~~
 
@@ -124,45 +141,55 @@ core side makes the access) ends with ERROR.
 Where requests meet
 -------------------
 
-==================================  =========================================================
-requests                            outcome
-==================================  =========================================================
-configuration write during a pulse  stored and read back at once; the pipeline uses it from
-                                    the next pulse on
-gain table bus access and the       the sequencer has the macro; the bus access is made in the
-sequencer read                      first cycle it is free, within I cycles. A gain written
-                                    during a pulse is used by intervals whose read comes after
-                                    the write cycle; which interval that is, is not specified
-energy table bus access and the     as for the gain table
-sequencer read
-capture read and the outgoing       no meeting: the outgoing reads are made only in a pulse,
-read on delay-line port B           when a capture read ends with ERROR, and the first one
-                                    comes at sample W - 1, at least 31 cycles after the start
-capture read and a pulse start      the read is judged in the cycle the core side makes it;
-                                    if the pulse started before that cycle, the read ends
-                                    with ERROR
-two bus transfers                   the bridge holds one access at a time; a second transfer
-                                    waits in its address phase behind ``hreadyout`` low
-==================================  =========================================================
+==============================================  ==========================================================
+requests                                        outcome
+==============================================  ==========================================================
+configuration write during a pulse              stored in the staging set and read back at once. The
+                                                pipeline uses it from the first pulse start after the
+                                                next commit
+pulse start between writes, then ``COMMIT``     the pulse runs with the active set of its sample 0, which
+                                                holds no write made since the last commit. The commit
+                                                brings in all of them together for the next pulse start
+``COMMIT`` during a pulse                       the active set changes in the commit cycle and the
+                                                running pulse keeps its working copy. The new set is used
+                                                from the next pulse start
+``COMMIT`` and sample 0 in the same cycle       the pulse takes the active set from before the commit.
+                                                The new set is used from the next pulse start
+gain table bus access and the sequencer read    the sequencer has the macro; the bus access is made in the
+                                                first cycle it is free, within I cycles. A gain written
+                                                during a pulse is used by intervals whose read comes after
+                                                the write cycle; which interval that is, is not specified
+energy table bus access and the sequencer read  as for the gain table
+capture read and the port B outgoing read       no meeting: the outgoing reads are made only in a pulse,
+                                                when a capture read ends with ERROR, and the first one
+                                                comes at sample W - 1, at least 31 cycles after the start
+capture read and a pulse start                  the read is judged in the cycle the core side makes it;
+                                                if the pulse started before that cycle, the read ends
+                                                with ERROR
+two bus transfers                               the bridge holds one access at a time; a second transfer
+                                                waits in its address phase behind ``hreadyout`` low
+==============================================  ==========================================================
 
 Resets
 ------
 
-``rst_n`` alone resets the core. Configuration returns to the values in the
-register table, the result buses and ``STATUS`` go to 0, and the SRAM
-contents stay, with the capture count at 0. While the core is in reset
-(``BRIDGE`` bit 0 high) every transfer to a core resource ends with ERROR
-and has no effect. A transfer waiting on the bridge when the core reset
-reaches hclk ends with ERROR, unless its ack was seen first, in which case
-it ends with OKAY and, for a read, the data read before the reset. A write
-that ends with ERROR may or may not have been made. ``ID`` and ``BRIDGE``
-still answer. No result leaves until a new pulse has filled a window. The
-first transfer in the cycle after ``BRIDGE`` bit 0 falls is served normally.
+``rst_n`` alone resets the core. The staging and active configuration sets
+return to the values in the register table, the result buses and ``STATUS``
+go to 0, and the SRAM contents stay, with the capture count at 0. While the
+core is in reset (``BRIDGE`` bit 0 high) every transfer to a core resource
+ends with ERROR and has no effect. A transfer waiting on the bridge when
+the core reset reaches hclk ends with ERROR, unless its ack was seen first,
+in which case it ends with OKAY and, for a read, the data read before the
+reset. A write that ends with ERROR may or may not have been made. ``ID``
+and ``BRIDGE`` still answer. No result leaves until a new pulse has filled
+a window. The first transfer in the cycle after ``BRIDGE`` bit 0 falls is
+served normally.
 
 ``hresetn`` alone resets the AHB slave and the hclk side of the bridge.
 While it is low ``hreadyout`` is high, ``hresp`` is OKAY and no transfer is
-taken. The core keeps running with its configuration. A core access already
-made completes and its ack is dropped. The first address phase after
+taken. The core keeps running with both configuration sets. A core access
+already made completes and its ack is dropped, and a ``COMMIT`` that
+``hresetn`` cuts is made whole or not at all. The first address phase after
 ``hresetn`` rises is taken, and it is served once the bridge has seen the
 old ack fall, which holds ``hreadyout`` low for a few cycles.
 

@@ -42,12 +42,44 @@ Samples of a pulse are numbered n = 0, 1, 2 and so on from the first one.
 The demodulation phase is p = n mod 4.
 
 Configuration that the pipeline uses (window, interval, beam mode,
-tau_model, spacings, weights, tau0 and scale) is copied into a working copy
-in the cycle in which sample 0 is in the input register. Every interval
-carries a first-interval flag, and each pipeline stage takes its part of
-the working copy when the flagged interval reaches it, so every interval is
-processed exactly with the configuration in force at the start of its own
+tau_model, spacings, weights, tau0 and scale) is held in two sets. Software
+writes and reads back the staging set, and a write to ``COMMIT`` copies the
+whole staging set into the active set in one cycle. Only the capture unit
+reads the active set, in the cycle of a pulse's sample 0. Two sets are kept because ``mp_gate`` is asynchronous
+to the fabric and every bus write takes several cycles, so with one set a
+pulse could start between two writes and run with some old and some new
+values. The core reset sets both sets to the values in the register table,
+so the defaults need no commit.
+
+The active set is copied into a working copy in the cycle in which sample 0
+is in the input register. A commit in that same cycle is not seen by the
+pulse, which takes the active set from before the commit, and a commit
+during a pulse leaves the pulse's working copy alone. In both cases the new
+set is used from the next pulse start. At the pulse's first window strobe
+the capture unit copies the settings of the later stages (tau_model,
+spacings, weights, tau0 and scale) from the working copy into a second copy,
+and the next pulse may then load the working copy again. Every interval
+carries a first-interval flag, and each later stage (time of flight,
+energy, and the amplitude factor of the CORDIC) takes its part of the second
+copy when the flagged interval reaches it, at most 20 cycles after the
+strobe. The next pulse's first strobe comes at least 33 cycles after it (a
+32-sample pulse, a one-cycle gap and a 32-sample window), so every interval
+is processed exactly with the active set in force at the start of its own
 pulse, however short the gap to the next pulse.
+
+The gain and energy tables have no second copy, and a table word is used by
+the first sequencer read after it is written. ``STATUS`` bit 17 (busy) is
+high while a pulse runs and for 64 cycles after ``STATUS`` bit 16 falls,
+by which time the pulse's last result set has left and its last table read
+is made. Tables are written while busy is low, between macropulses. The
+sequencer reads only the gain entries of the beam mode of the interval it
+serves, so the gains of another mode can be written during pulses and
+brought into use by committing that mode.
+
+A core reset sets the staging set to its reset values, so one that falls
+between the staging writes and the commit leaves a mix of written and reset
+values. Software reads the staging set back after the commit and, on any
+difference, writes the set and commits again.
 
 Averager
 --------
@@ -222,10 +254,12 @@ Pipeline and latency
 --------------------
 
 Cycle 0 is the cycle in which the last sample of a window is in the input
-register. The energy word is in the east output register in cycle
-40 + ceil(N / 2), which is 46 at ``CORDIC_ITER`` = 12, 47 at 14 and 48 at
-16. The table gives the stages at 12. The latency is the same for every
-W, I and beam mode.
+register. The energy word is in the east output register in cycle 48 for
+every accepted ``CORDIC_ITER``. The CORDIC has eight rotation stages. The
+first N - 8 of them make two micro-rotations each and the others one, so at
+N = 12 rotations 0 to 7 go two to a stage and rotations 8 to 11 one to a
+stage. The latency is the same for every W, I and beam mode. The table
+gives the stages at N = 12.
 
 ======================================================  ======  =====
 step                                                    cycles  at
@@ -236,22 +270,28 @@ snapshot                                                1       4
 serial issue, BPM 3 sum is the sixteenth slot           15      19
 gain read ahead, complex multiply and rounding          3       22
 BPM sum                                                 1       23
-CORDIC: fold, 6 double rotations, phase rounding        8       31
-reference subtraction and pair differences              1       32
-unwrap                                                  1       33
-consistency: products, then choice                      2       35
-combination: products, sum, rounding                    3       38
-energy index: product, then rounding and saturation     2       40
-table reads, T0 registered at 42 and T1 at 43           3       43
-interpolation: product, then rounding                   2       45
-east output register                                    1       46
+CORDIC: fold, 8 rotation stages, phase rounding         10      33
+reference subtraction and pair differences              1       34
+unwrap                                                  1       35
+consistency: products, then choice                      2       37
+combination: products, sum, rounding                    3       40
+energy index: product, then rounding and saturation     2       42
+table reads, T0 registered at 44 and T1 at 45           3       45
+interpolation: product, then rounding                   2       47
+east output register                                    1       48
 ======================================================  ======  =====
 
-The prediction loop runs from the unwrap (cycle 33) through consistency,
+The prediction loop runs from the unwrap (cycle 35) through consistency,
 combination and the prediction product to a prediction register at cycle
-40, seven cycles after the unwrap and well inside the 16 cycles before the
+42, seven cycles after the unwrap and well inside the 16 cycles before the
 next interval's unwrap. The amplitude product runs beside the phase
-rounding and reaches the output alignment registers ahead of cycle 46.
+rounding and reaches the output alignment registers ahead of cycle 48.
+
+Two micro-rotations in one cycle are two dependent 28-bit additions with a
+sign decision between them. In the sign-off timing of run clean2, with six
+such stages, they missed the clock by 0.201 ns at the slow corner, so the
+stages beyond N - 8 make one rotation each and the latency uses the two
+spare cycles of the 48 allowed.
 
 Three multiply stages are arranged so that a single cycle holds them at the
 slow corner. The calibration products are formed as radix-4 Booth partial
@@ -363,7 +403,8 @@ flight                                                  prediction
 energy        ``energy``                                index, table reads, interpolation, east
                                                         output register
 bus           ``ahb_slave``, ``bus_bridge``,            AHB-Lite slave, handshake crossing, core
-              ``registers``                             registers and table arbitration
+              ``registers``                             registers with the staging and active
+                                                        configuration sets, table arbitration
 wrappers      ``sram_2p_512x32``, ``sram_1p_256x32``,   kit cells and macros behind one interface
               ``clock_gate``, ``sync_2ff``,
               ``reset_sync``

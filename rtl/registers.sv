@@ -71,7 +71,22 @@ module registers (
     logic [CONFIGS-1:0] config_clock;
     logic [15:0] vector_clock;
     logic result_clock;
+    logic commit_write;
+    logic [6:0] drain;
+    logic busy;
+    logic commit_clock;
+    logic [9:2] staged_window;
     logic [9:2] window;
+    logic [15:0] staged_interval;
+    logic [3:0] staged_mode;
+    logic [23:0] staged_tau_model;
+    logic [15:0] staged_spacing12;
+    logic [15:0] staged_spacing23;
+    logic [19:0] staged_weight12;
+    logic [19:0] staged_weight23;
+    logic [19:0] staged_weight13;
+    logic [23:0] staged_tau0;
+    logic [23:0] staged_scale;
     logic [9:2] window_write;
     logic [15:0] interval_write;
     logic [31:0] results;
@@ -93,7 +108,7 @@ module registers (
     assign table_area = core_address[15:10] == 6'h05;
     assign capture_read = core_address[15:14] == 2'b01 && !core_write;
 
-    // configuration, one clock gate per register
+    // staging set, one clock gate per register
     assign config_write = core_start && core_write && config_group;
 
     for (config_index = 0; config_index < CONFIGS; config_index++) begin : config_gate
@@ -119,93 +134,144 @@ module registers (
 
     always_ff @(posedge config_clock[0] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            window <= WINDOW_RESET[9:2];
+            staged_window <= WINDOW_RESET[9:2];
         end else begin
-            window <= window_write;
+            staged_window <= window_write;
         end
     end
 
     always_ff @(posedge config_clock[1] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            cfg_interval <= 16'd256;
+            staged_interval <= 16'd256;
         end else begin
-            cfg_interval <= interval_write;
+            staged_interval <= interval_write;
         end
     end
 
     always_ff @(posedge config_clock[2] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            cfg_mode <= '0;
+            staged_mode <= '0;
         end else begin
-            cfg_mode <= core_wdata[3:0];
+            staged_mode <= core_wdata[3:0];
         end
     end
 
     always_ff @(posedge config_clock[3] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            cfg_tau_model <= '0;
+            staged_tau_model <= '0;
         end else begin
-            cfg_tau_model <= core_wdata[23:0];
+            staged_tau_model <= core_wdata[23:0];
         end
     end
 
     always_ff @(posedge config_clock[4] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            cfg_spacing12 <= 16'h0500;
+            staged_spacing12 <= 16'h0500;
         end else begin
-            cfg_spacing12 <= core_wdata[15:0];
+            staged_spacing12 <= core_wdata[15:0];
         end
     end
 
     always_ff @(posedge config_clock[5] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            cfg_spacing23 <= 16'h0500;
+            staged_spacing23 <= 16'h0500;
         end else begin
-            cfg_spacing23 <= core_wdata[15:0];
+            staged_spacing23 <= core_wdata[15:0];
         end
     end
 
     always_ff @(posedge config_clock[6] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            cfg_weight12 <= '0;
+            staged_weight12 <= '0;
         end else begin
-            cfg_weight12 <= core_wdata[19:0];
+            staged_weight12 <= core_wdata[19:0];
         end
     end
 
     always_ff @(posedge config_clock[7] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            cfg_weight23 <= '0;
+            staged_weight23 <= '0;
         end else begin
-            cfg_weight23 <= core_wdata[19:0];
+            staged_weight23 <= core_wdata[19:0];
         end
     end
 
     always_ff @(posedge config_clock[8] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            cfg_weight13 <= '0;
+            staged_weight13 <= '0;
         end else begin
-            cfg_weight13 <= core_wdata[19:0];
+            staged_weight13 <= core_wdata[19:0];
         end
     end
 
     always_ff @(posedge config_clock[9] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            cfg_tau0 <= '0;
+            staged_tau0 <= '0;
         end else begin
-            cfg_tau0 <= core_wdata[23:0];
+            staged_tau0 <= core_wdata[23:0];
         end
     end
 
     always_ff @(posedge config_clock[10] or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            staged_scale <= '0;
+        end else begin
+            staged_scale <= core_wdata[23:0];
+        end
+    end
+
+    // active set, loaded from the whole staging set by a write to COMMIT
+    assign commit_write = config_write && word == 4'd15;
+
+    clock_gate commit_gate (
+        .clk         (clk),
+        .enable      (commit_write),
+        .test_enable (test_mode),
+        .gated_clk   (commit_clock)
+    );
+
+    always_ff @(posedge commit_clock or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            window <= WINDOW_RESET[9:2];
+            cfg_interval <= 16'd256;
+            cfg_mode <= '0;
+            cfg_tau_model <= '0;
+            cfg_spacing12 <= 16'h0500;
+            cfg_spacing23 <= 16'h0500;
+            cfg_weight12 <= '0;
+            cfg_weight23 <= '0;
+            cfg_weight13 <= '0;
+            cfg_tau0 <= '0;
             cfg_scale <= '0;
         end else begin
-            cfg_scale <= core_wdata[23:0];
+            window <= staged_window;
+            cfg_interval <= staged_interval;
+            cfg_mode <= staged_mode;
+            cfg_tau_model <= staged_tau_model;
+            cfg_spacing12 <= staged_spacing12;
+            cfg_spacing23 <= staged_spacing23;
+            cfg_weight12 <= staged_weight12;
+            cfg_weight23 <= staged_weight23;
+            cfg_weight13 <= staged_weight13;
+            cfg_tau0 <= staged_tau0;
+            cfg_scale <= staged_scale;
         end
     end
 
     assign cfg_window = {window, 2'b00};
+
+    // busy until the last pulse's last result set and table read are done
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            drain <= '0;
+        end else if (status_in_pulse) begin
+            drain <= 7'd64;
+        end else if (drain != 7'd0) begin
+            drain <= drain - 7'd1;
+        end
+    end
+
+    assign busy = status_in_pulse || drain != 7'd0;
 
     // results
     clock_gate result_gate (
@@ -254,22 +320,22 @@ module registers (
         register_rdata = '0;
         if (config_group) begin
             case (word)
-                4'd0: register_rdata = {22'b0, cfg_window};
-                4'd1: register_rdata = {16'b0, cfg_interval};
-                4'd2: register_rdata = {28'b0, cfg_mode};
-                4'd3: register_rdata = {8'b0, cfg_tau_model};
-                4'd4: register_rdata = {16'b0, cfg_spacing12};
-                4'd5: register_rdata = {16'b0, cfg_spacing23};
-                4'd6: register_rdata = {12'b0, cfg_weight12};
-                4'd7: register_rdata = {12'b0, cfg_weight23};
-                4'd8: register_rdata = {12'b0, cfg_weight13};
-                4'd9: register_rdata = {8'b0, cfg_tau0};
-                4'd10: register_rdata = {8'b0, cfg_scale};
+                4'd0: register_rdata = {22'b0, staged_window, 2'b00};
+                4'd1: register_rdata = {16'b0, staged_interval};
+                4'd2: register_rdata = {28'b0, staged_mode};
+                4'd3: register_rdata = {8'b0, staged_tau_model};
+                4'd4: register_rdata = {16'b0, staged_spacing12};
+                4'd5: register_rdata = {16'b0, staged_spacing23};
+                4'd6: register_rdata = {12'b0, staged_weight12};
+                4'd7: register_rdata = {12'b0, staged_weight23};
+                4'd8: register_rdata = {12'b0, staged_weight13};
+                4'd9: register_rdata = {8'b0, staged_tau0};
+                4'd10: register_rdata = {8'b0, staged_scale};
                 default: register_rdata = '0;
             endcase
         end
         if (status_group && word == 4'd0) begin
-            register_rdata = {15'b0, status_in_pulse, 6'b0, status_capture_count};
+            register_rdata = {14'b0, busy, status_in_pulse, 6'b0, status_capture_count};
         end
         if (status_group && word == 4'd1) begin
             register_rdata = results;
