@@ -74,3 +74,28 @@ proc ::chain_previous {inst} {
     }
     return ""
 }
+
+# remove_buffers takes every buffer, the clock tree's too, when it is given
+# no cell, and get_cells finds nothing in a list of names once one of them
+# holds escaped brackets. Each cell is therefore looked up on its own, and the
+# step stops unless every one was found and removed.
+proc ::remove_chain_cells {names} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach name $names {
+        set cell [sta::find_instance [string map {\\ ""} $name]]
+        if {$cell eq "" || $cell eq "NULL"} {
+            utl::error FLW 977 "rebuffer cell $name not found"
+        }
+        lappend cells $cell
+    }
+    if {![llength $cells]} {
+        utl::error FLW 978 "no rebuffer cell to remove"
+    }
+    remove_buffers {*}$cells
+    foreach name $names {
+        if {[$block findInst $name] ne "NULL"} {
+            utl::error FLW 979 "rebuffer cell $name was not removed"
+        }
+    }
+}

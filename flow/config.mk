@@ -51,6 +51,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
+export PRE_RESIZE_TCL = flow/clone_registers.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
 # clock tree

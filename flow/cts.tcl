@@ -27,7 +27,7 @@ repair_timing_helper -setup
 set chains [::buffer_chains 4]
 utl::info FLW 975 "rebuffer chains after setup repair: [llength $chains] cells"
 if {[llength $chains] > 0} {
-    remove_buffers {*}$chains
+    ::remove_chain_cells $chains
     repair_timing_helper -setup -skip_buffering
 }
 repair_timing_helper -hold

@@ -14,7 +14,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set chains [::buffer_chains 4]
 utl::info FLW 975 "rebuffer chains after setup repair: [llength $chains] cells"
 if {[llength $chains] > 0} {
-    remove_buffers {*}$chains
+    ::remove_chain_cells $chains
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose
 }
 detailed_placement
