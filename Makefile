@@ -77,3 +77,23 @@ signoff: finish
 	$(signoff) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/corsica_bpm; status=$$?; \
 	scripts/own_checks.sh || status=1; \
 	exit $$status
+
+# hand-off views of the routed block, and a check that each of them loads
+VIEWS_RESULTS ?= $(results)
+VIEWS_DIR ?= build/views
+.PHONY: views check-views
+
+views:
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit -threads 4 -log $(VIEWS_DIR)/views.log scripts/views.tcl
+
+check-views:
+	VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) scripts/check_views.sh
+
+# the routed netlist's bench, zero-delay and with SDF delays at both corners,
+# on the SPEF that sign-off writes
+.PHONY: routed-bench
+
+routed-bench:
+	scripts/routed_bench.sh

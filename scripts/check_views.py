@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DESIGN = "corsica_bpm"
+TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
+OBSTRUCTED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+SUPPLY_LAYER = "TopMetal1"
+SUPPLIES = {"VDD", "VSS"}
+
+
+def verdict(name, passed, message):
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {message}")
+
+
+def problem(path):
+    if not os.path.exists(path):
+        return f"{os.path.basename(path)} is missing"
+    if os.path.getsize(path) == 0:
+        return f"{os.path.basename(path)} is empty"
+    return None
+
+
+def load(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(DESIGN)
+    if top is None:
+        raise ValueError(f"no cell {DESIGN}, top cells {[cell.name for cell in layout.top_cells()]}")
+    if top.bbox().empty():
+        raise ValueError(f"cell {DESIGN} is empty")
+    return layout, top
+
+
+def directions():
+    found = {}
+    layer = None
+    with open(TECH_LEF) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) > 1:
+                layer = words[1]
+            elif words[:1] == ["DIRECTION"] and layer:
+                found[layer] = words[1]
+    return found
+
+
+def netlist_ports(path):
+    ports = set()
+    with open(path) as netlist:
+        for line in netlist:
+            match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
+            if match:
+                _, high, low, name = match.groups()
+                if high is None:
+                    ports.add(name)
+                else:
+                    low, high = sorted((int(low), int(high)))
+                    ports.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+            elif ports and re.match(r"\s*(wire|\w+\s+\S+\s*\()", line):
+                break
+    return ports
+
+
+def check_gds(views):
+    path = os.path.join(views, f"{DESIGN}.gds")
+    found = problem(path)
+    if found:
+        return verdict("gds", False, found)
+    try:
+        layout, top = load(path)
+    except Exception as error:
+        return verdict("gds", False, f"KLayout cannot load it: {error}")
+    box = top.dbbox()
+    verdict("gds", True, f"{DESIGN} of {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells")
+
+
+def check_lef(views):
+    path = os.path.join(views, f"{DESIGN}.lef")
+    found = problem(path)
+    if found:
+        return verdict("lef", False, found)
+    try:
+        layout, top = load(path)
+    except Exception as error:
+        return verdict("lef", False, f"KLayout cannot load it: {error}")
+    box = top.bbox()
+    width, height = box.width(), box.height()
+    routing = directions()
+    errors = []
+    obstructed = set()
+    names = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        layer, _, purpose = info.name.partition(".")
+        shapes = top.shapes(index)
+        if purpose == "OBS" and not shapes.is_empty():
+            obstructed.add(layer)
+        if purpose == "LABEL":
+            for shape in shapes.each():
+                if shape.is_text():
+                    names.setdefault(layer, set()).add(shape.text_string)
+        if purpose != "PIN" or layer == SUPPLY_LAYER:
+            continue
+        for shape in shapes.each():
+            pin = shape.bbox()
+            if pin.top == height or pin.bottom == 0:
+                wanted = "VERTICAL"
+            elif pin.left == 0 or pin.right == width:
+                wanted = "HORIZONTAL"
+            else:
+                errors.append(f"{layer} pin at {pin} off the edges")
+                continue
+            if routing.get(layer) != wanted:
+                errors.append(f"{layer} pin at {pin} on an edge that wants a {wanted.lower()} layer")
+    if obstructed != OBSTRUCTED:
+        errors.append(f"obstructions on {sorted(obstructed)}, not on {sorted(OBSTRUCTED)}")
+    supplies = names.get(SUPPLY_LAYER, set())
+    if supplies != SUPPLIES:
+        errors.append(f"{SUPPLY_LAYER} pins {sorted(supplies)}, not {sorted(SUPPLIES)}")
+    signals = set().union(*[labels for layer, labels in names.items() if layer != SUPPLY_LAYER])
+    netlist = os.path.join(views, f"{DESIGN}.v")
+    if problem(netlist):
+        errors.append("no netlist to compare the pins with")
+    else:
+        ports = netlist_ports(netlist)
+        if signals != ports:
+            errors.append(f"pins and netlist ports differ: {sorted(signals ^ ports)[:5]}")
+    if errors:
+        return verdict("lef", False, "; ".join(errors[:3]))
+    verdict("lef", True, f"{len(signals)} signal pins on the edges, {'/'.join(sorted(supplies))} on {SUPPLY_LAYER}, "
+            f"obstructions on {', '.join(sorted(obstructed))}")
+
+
+try:
+    import klayout.db as db
+except ImportError:
+    verdict("gds", False, "no klayout module in this Python; run it with $PYTHON_EXE")
+    verdict("lef", False, "no klayout module in this Python; run it with $PYTHON_EXE")
+    sys.exit(1)
+
+views = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build/views")
+check_gds(views)
+check_lef(views)
