@@ -14,6 +14,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 # placement buffers add about three points.
 UTILIZATION = 0.53
 UTILIZATION_BAND = 0.04
+OUTLINE = (2933.28, 1466.64)
 MARGIN = (30.0, 31.0)
 CHANNEL = 40.0
 HALO = 5.0
@@ -122,7 +123,6 @@ parser = argparse.ArgumentParser(
 parser.add_argument("--odb", default=f"{RESULTS}/3_place.odb")
 parser.add_argument("--netlist", default=f"{RESULTS}/1_2_yosys.v")
 parser.add_argument("--config", default="flow/config.mk")
-parser.add_argument("--floorplan", default="flow/floorplan.tcl")
 parser.add_argument("--top", default="corsica_bpm")
 arguments = parser.parse_args()
 
@@ -152,9 +152,8 @@ for inst in block.getInsts():
         cell_area += area
 core_area = microns(core.dx()) * microns(core.dy())
 utilization = (cell_area + macro_area) / core_area
-planned = re.search(r"^set utilization (\S+)", open(arguments.floorplan).read(), re.M)
-planned = planned.group(1) if planned else "missing"
-check("floorplan sized for 53%", planned == str(UTILIZATION), f"utilization {planned} in {arguments.floorplan}")
+check("die at the outline of the RTL freeze", abs(width - OUTLINE[0]) < 0.005 and abs(height - OUTLINE[1]) < 0.005,
+      f"{width:.2f} x {height:.2f} um, fixed at {OUTLINE[0]:.2f} x {OUTLINE[1]:.2f} um")
 check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_BAND,
       f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
 
