@@ -414,10 +414,13 @@ Floorplan
 ---------
 
 The block is a 2:1 rectangle, long from west to east in the direction of
-the data flow. The core is the die less a 30 um margin for the power ring on
-each side. Utilization, taken as standard-cell and macro area over core
-area, is 53%, and the floorplan script derives the die from the synthesized
-cell area and the macro area at that figure.
+the data flow, with a die of 2933.28 x 1466.64 um. The core is the die less a
+30.24 um margin (eight rows) on each side, 2872.8 x 1406.16 um. The outline
+was derived once, at the RTL freeze, for 53% utilization (standard-cell and
+macro area over core area): the synthesized cell area plus 15% for repair
+buffering and the clock tree, and the 1.003 mm2 of SRAMs, over 53% gives
+the core, with its height rounded to four rows. The floorplan now fixes the
+outline at these figures, so that later RTL changes do not move it.
 
 The six delay-line SRAMs (685.49 x 219.77 um each) stand in two rows along
 the north and south core edges, starting at the west edge, with 40 um
@@ -480,16 +483,16 @@ energy units and delay-oriented mapping. The planned size is corrected to
 the measured one. With the carry-save calibration products the synthesized
 netlist holds 62,256 logic cells, buffers and ties aside (72,327 with them),
 and 6,265 flops, against the 66,000 logic cells that the locked size limit
-allows (run full1). The routed design of run clean2 holds 80,986 placed
-cells, with 1.208 mm2 of cell area at 54.7% of the core.
+allows (run full1). The RTL of 867a4a7 and ea32209 synthesizes to 62,341
+logic cells and 6,616 flops (run place8, sign-off size check).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8955090. The routed designs of runs full1 and
-clean2 were built from it; clean2: die 2933.28 x 1466.64 um, core 2872.8 x
-1406.16 um, 62,256 synthesized logic cells, 1.208 mm2 of cell area and
-1.003 mm2 of SRAMs, 54.7% of the core. The die is sized from the synthesized cell area plus 15%
-and the SRAM area at 53% of the core, twice as wide as tall, with a
-30.24 um margin. A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+The RTL was frozen at commit 8955090, from which runs full1 and clean2 were
+built (clean2: 62,256 synthesized logic cells, 1.208 mm2 of cell area, 54.7%
+of the core). A later RTL change needs a reason from a report, a review or
+a failing test, named in its commit. Two followed: the rotation unit in
+eight stages (867a4a7, for the setup miss in clean2's sign-off timing) and
+the configuration staging set with ``COMMIT`` and the busy bit (ea32209,
+for case 5 of the second review and the review of its fix).
