@@ -1,0 +1,346 @@
+Corsica-BPM integration
+=======================
+
+Corsica-BPM is placed on the chip as one flat hard macro in IHP SG13G2. It
+takes a single 1.2 V supply from the chip's TopMetal2 grid and two
+asynchronous clocks, ``clk`` for the core and its SRAMs and ``hclk`` for the
+AHB-Lite slave. Ports and registers are given in *Corsica-BPM interface*.
+Figures measured on the layout come from run clean2 (flow of commit 58589d0,
+RTL of commit 8955090), and every table of such figures names its run.
+
+Outline and pins
+----------------
+
+The macro is 2933.28 x 1466.64 um, with its origin at the lower left
+corner. The core is the die less a 30.24 um margin on every side, as derived
+in *Corsica-BPM specification*, section Floorplan. Signal pins sit on three
+edges.
+
+=====  ======  ==============================================================
+edge   layer   pins
+=====  ======  ==============================================================
+west   Metal3  ``clk``, ``rst_n``, ``adc_data``, ``mp_gate``
+east   Metal3  ``res_valid``, ``res_energy``, ``res_phase``, ``res_amp``
+north  Metal2  ``hclk``, the AHB-Lite ports, ``test_mode``, ``scan_en``,
+               ``scan_in``, ``scan_out``
+south          none
+=====  ======  ==============================================================
+
+Every pin shape is 0.20 um wide and reaches 0.72 um into the block. The
+bits of a bus are not in order along the edge. The `pin table`_ is generated
+from the abstract LEF and gives the range of positions of each bus by edge
+and layer, together with the supply straps. The LEF gives each pin exactly.
+
+.. _pin table: pins.rst
+
+The abstract obstructs Metal1 to Metal5 over the whole block except a
+29.61 um strip along the south edge. TopMetal1 carries nothing but the
+supply straps, so chip routing may pass between them, and the block has no
+shape on TopMetal2.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` at 1.2 V and ``VSS``. Metal1 rails,
+horizontal Metal5 straps and vertical TopMetal1 straps form its grid, and
+the SRAM array supply is joined to ``VDD``. The TopMetal1 straps are the
+supply pins. There are 95 for each net, 2.0 um wide at a pitch of 30.23 um,
+in pairs with the ``VSS`` strap 6.0 um west of the ``VDD`` strap, and they
+run nearly the full height of the block.
+
+The chip feeds every strap from TopMetal2 through TopVia2 (*Corsica-BPM
+specification*, section Power grid). TopMetal2 runs horizontally, across
+the straps. Since the block draws nothing on TopMetal2, the chip's grid may
+use any TopMetal2 track over it. The rules below bear on that grid, from
+*SG13G2 Layout Rules*, Rev. 0.4, sections 5.24 TopVia2, 5.25 TopMetal2 and
+7.3 Metal Slits.
+
+============  ==========================================  ====================================
+rule          value                                       over the block
+============  ==========================================  ====================================
+TV2.a         TopVia2 width exactly 0.90 um
+TV2.b         TopVia2 space at least 1.06 um
+TV2.c         TopMetal1 enclosure of TopVia2 at least     a 2.0 um strap takes one TopVia2
+              0.50 um                                     across its width
+TV2.d         TopMetal2 enclosure of TopVia2 at least
+              0.50 um
+TM2.a, TM2.b  TopMetal2 width and space at least 2.00 um
+TM2.bR        space at least 5.00 um where one of two     binds supply straps wider than
+              lines is wider than 5.0 um and their        5.0 um that cross the 2933 um
+              parallel run is longer than 50.0 um         block side by side
+Slt.c         TopMetal2 wider than 30.00 um needs slits
+TM2.c, TM2.d  global TopMetal2 density 25% to 70%         the block adds no TopMetal2
+============  ==========================================  ====================================
+
+The kit's KLayout deck treats TM2.bR as a recommended rule and runs it only
+when recommended rules are selected, so the chip's DRC run must select them.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 2% of the supply, 24 mV. The
+sign-off analysis held all 95 TopMetal1 straps of a net at the ideal supply
+over their whole length and loaded the grid with the cell powers of the
+workload run in the table of section Sign-off status.
+
+=====  ==========  ========  ====================  ==========
+net    worst drop  of 1.2 V  share of the budget   run
+=====  ==========  ========  ====================  ==========
+VDD    0.664 mV    0.055%    2.8%                  clean2
+VSS    0.727 mV    0.061%    3.0%                  clean2
+=====  ==========  ========  ====================  ==========
+
+The rest of the budget belongs to the chip, and it must cover the chip's
+grid, TopVia2 and the straps between the chip's vias, which the analysis
+left out. As an estimate from the power of run clean2 and TopMetal1's
+0.021 ohm per square, a strap carries about 0.8 mA and would drop about 1.4 mV at its
+middle if fed only at its ends. TopMetal2 straps every 100 um bring that
+below 0.01 mV.
+
+Clocks and resets
+-----------------
+
+=====  ======  ===================  ===========================================
+clock  edge    period               drives
+=====  ======  ===================  ===========================================
+clk    west    8.51 ns (117.5 MHz)  the core and all eight SRAMs
+hclk   north   20.0 ns (50 MHz)     the AHB-Lite slave and the hclk side of
+                                    the bus bridge
+=====  ======  ===================  ===========================================
+
+The two clocks are asynchronous, and only the bus bridge crosses between
+them. The block was closed with a setup uncertainty of 0.25 ns on ``clk``
+and 0.6 ns on ``hclk``, a hold uncertainty of 0.05 ns on both, and 5% early
+and late derates on cells and nets. The chip's clock jitter at the pins
+must fit within those uncertainties. Both clock pins were timed as driven by
+a ``sg13g2_buf_8``. In scan shift both clocks run at 40 ns (25 MHz), in
+phase from one source.
+
+The clock trees start at the pins. The table gives insertion delay and skew
+of the routed trees, from the project's physical check
+(``scripts/physical.tcl``) with the sign-off extraction of each corner.
+
+=====  ======  ==============  ===============  ==============  ==========
+clock  corner  insertion (ns)  setup skew (ns)  hold skew (ns)  run
+=====  ======  ==============  ===============  ==============  ==========
+clk    slow    1.850 to 2.962  1.846            1.114           clean2
+clk    fast    0.850 to 1.345  0.972            0.449           clean2
+hclk   slow    0.440 to 0.511  0.644            -0.179          clean2
+hclk   fast    0.184 to 0.223  0.622            -0.111          clean2
+=====  ======  ==============  ===============  ==============  ==========
+
+Insertion delay is taken from the pin to the clock pins of the flops and
+SRAMs. The skew figures are the worst over timed register pairs and include
+the clock uncertainty, which makes up most of the ``hclk`` figure. The worst
+``clk`` pair ends on a clock gate, whose clock pin sits ahead of its branch.
+
+========  ==========================================  ======================
+reset     at the pin                                  minimum length
+========  ==========================================  ======================
+rst_n     active low, asynchronous, synchronized      16 ``clk`` cycles,
+          inside for assertion and release            with ``clk`` running
+hresetn   active low, asserted asynchronously and     4 ``hclk`` cycles
+          released synchronously to ``hclk``, timed
+          as an AHB-Lite input
+========  ==========================================  ======================
+
+The reasons for the minimum lengths are given in *Corsica-BPM
+specification*, section Clocks and resets, and the effect of each reset in
+*Corsica-BPM interface*, section Resets.
+
+Port timing
+-----------
+
+The block was closed to the port budgets of the functional constraints
+below, which meet the specification's limits. An input
+delay gives the time after the clock edge at which the input may first
+change (minimum) and by which it is stable (maximum). An output delay gives
+the setup time that the chip needs after the pin (maximum) and its hold time
+(minimum). Every input other than the clocks was driven by a
+``sg13g2_buf_2`` and every port was loaded with 20 fF.
+
+=====  ========================================  ============  ============
+clock  ports                                     input (ns)    output (ns)
+=====  ========================================  ============  ============
+clk    ``adc_data``, ``mp_gate``                 0.0 to 3.0
+clk    ``res_valid``, ``res_energy``,                          0.0 to 3.8
+       ``res_phase``, ``res_amp``
+clk    ``scan_in[6:0]``, ``scan_out[6:0]``       0.0 to 2.0    0.0 to 2.0
+hclk   ``hresetn``, ``hsel``, ``haddr``,         0.0 to 10.0
+       ``htrans``, ``hwrite``, ``hsize``,
+       ``hready``, ``hwdata``
+hclk   ``hrdata``, ``hreadyout``, ``hresp``                    0.0 to 10.0
+hclk   ``scan_in[7]``, ``scan_out[7]``           0.0 to 2.0    0.0 to 2.0
+=====  ========================================  ============  ============
+
+The budgets count from the clock edge as it arrives on average at the
+block's registers, not from the clock pin. A chip that clocks the registers
+on the other side of a port with the same insertion delay therefore sees
+the budgets as given. The mean arrivals from sign-off are listed below.
+
+=====  =========  ============  =========  ==========
+clock  slow (ns)  typical (ns)  fast (ns)  run
+=====  =========  ============  =========  ==========
+clk    2.475      1.611         1.134      clean2
+hclk   0.475      0.301         0.203      clean2
+=====  =========  ============  =========  ==========
+
+``rst_n`` has no budget at the pin, because it is asynchronous. The block
+holds its own path from the pin to the synchronizer to one ``clk`` period.
+``test_mode`` and ``scan_en`` must be 0 in operation, and the functional
+constraints hold them there. In scan shift every port has 0.0 to 10.0 ns at
+the 40 ns period, counted from ``hclk`` for chain 7 and the AHB-Lite ports
+and from ``clk`` for all other ports. The Liberty views give each pin's
+capacitance, including the wire inside the block.
+
+Scan
+----
+
+Every flop of the block is a mux-D scan flop (``sg13g2_sdfrbpq``) in one of
+eight chains. No chain mixes clocks, so none needs a lockup latch.
+
+=====  ================================  =====  =====  ======
+chain  ports                             clock  flops  run
+=====  ================================  =====  =====  ======
+0      ``scan_in[0]``, ``scan_out[0]``   clk    881    clean2
+1      ``scan_in[1]``, ``scan_out[1]``   clk    880    clean2
+2      ``scan_in[2]``, ``scan_out[2]``   clk    880    clean2
+3      ``scan_in[3]``, ``scan_out[3]``   clk    881    clean2
+4      ``scan_in[4]``, ``scan_out[4]``   clk    880    clean2
+5      ``scan_in[5]``, ``scan_out[5]``   clk    880    clean2
+6      ``scan_in[6]``, ``scan_out[6]``   clk    880    clean2
+7      ``scan_in[7]``, ``scan_out[7]``   hclk   103    clean2
+=====  ================================  =====  =====  ======
+
+For shift, ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
+``hresetn`` are held high, and ``clk`` and ``hclk`` run in phase. With
+``test_mode`` high every clock gate is open and the reset synchronizers are
+bypassed, so the reset pins reach the flops directly. A capture cycle takes
+``scan_en`` to 0 with ``test_mode`` still at 1. A full load takes as many
+shift cycles as the longest chain has flops. The project's scan check
+shifted a walking one and random bits through every chain of the routed
+netlist, and each arrived after exactly its chain length.
+
+Memories
+--------
+
+Six ``RM_IHPSG13_2P_512x32_c2_bm_bist`` hold the delay line and two
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` the gain and energy tables, all clocked
+by ``clk``. Their delay, mask and BIST pins are tied inside the block from
+tie cells of at most 8 loads each (*Corsica-BPM specification*, section
+Memories).
+
+========  ====================================================
+tied to   pins
+========  ====================================================
+1         ``A_DLY``, ``B_DLY``
+all ones  ``A_BM``, ``B_BM``
+0         ``A_BIST_EN``, ``B_BIST_EN`` and every other BIST pin
+0         ``A_REN`` of the two-port macros, whose port A writes
+0         ``B_WEN`` and ``B_DIN`` of the two-port macros, whose
+          port B reads
+========  ====================================================
+
+No memory test pin reaches the ports, and the SRAMs are outside the scan
+chains. The gain and energy tables can be written and read back over
+AHB-Lite, and the delay line can be read through ``CAPTURE`` outside a
+macropulse (*Corsica-BPM interface*, section Registers). A core reset
+keeps the SRAM contents.
+
+Views
+-----
+
+``make views`` writes the hand-off views of a routed run from its final
+database, and ``make check-views`` loads each of them in the tools. The
+views of run clean2 pass that check.
+
+===========  =============================================  ========================================
+view         files                                          content
+===========  =============================================  ========================================
+layout       ``corsica_bpm.gds``                            the routed layout as signed off
+abstract     ``corsica_bpm.lef``                            pins, supply straps, obstructions
+netlist      ``corsica_bpm.v``, ``corsica_bpm.pg.v``        the second one with supply pins
+parasitics   ``corsica_bpm_<corner>.spef``                  one extraction at nominal, scaled
+timing       ``corsica_bpm_<corner>.lib``                   functional mode, clocks propagated
+constraints  ``corsica_bpm_func.sdc``,                      copies of the block's constraints
+             ``corsica_bpm_shift.sdc``
+===========  =============================================  ========================================
+
+===================  ================  ===================  =================
+corner               standard cells    SRAMs                wire capacitance
+===================  ================  ===================  =================
+``slow_1p08V_125C``  1.08 V, 125 C     1.08 V, 125 C        1.12 x nominal
+``typ_1p20V_25C``    1.20 V, 25 C      1.20 V, 25 C         nominal
+``fast_1p32V_m40C``  1.32 V, -40 C     1.32 V, -55 C        0.88 x nominal
+===================  ================  ===================  =================
+
+The kit has no fast SRAM view at -40 C, so the fast corner takes the one at
+-55 C. The views leave out the following.
+
+- The netlists have no fill or decap cells (``sg13g2_fill_1``,
+  ``sg13g2_fill_2``, ``sg13g2_decap_4``, ``sg13g2_decap_8``), which have
+  supply pins only. The GDS contains them.
+- The Liberty views model the functional mode only, with ``test_mode`` and
+  ``scan_en`` at 0, so the scan paths and the shift mode are not in them.
+- The Liberty views carry none of the 5% on-chip variation derates, because
+  the timing model is written the same with and without them. The chip's
+  timing must add the derates to the block's arcs, or time the block from
+  its netlist and SPEF.
+- The SDC copies source a script of the sign-off tool for the mean clock
+  arrival, so they load only where that tool is installed. Section Port timing gives
+  their budgets as numbers.
+
+Sign-off status
+---------------
+
+This section records run clean2, ``make signoff`` from a clean clone of
+commit 58589d0 with RTL of commit 8955090. Its verdict was SIGNOFF FAIL,
+on the setup miss below and on two rows of the pending list left from an
+earlier run, under which nothing failed any more. With those rows removed,
+the slack and electrical checks were run again on the same build, which
+read electrical as passed and slack as open. Every other applicable check
+passed, and so did the project's own checks.
+
+=============================================  ===============  ==================================
+item                                           limit            run clean2
+=============================================  ===============  ==================================
+setup slack, functional, slow corner           0 ns             -0.201 ns on 8 of 12,962
+                                                                endpoints, TNS -0.72 ns (open)
+setup slack, functional, typical and fast      0 ns             3.016 ns, 3.890 ns
+setup slack, shift                             0 ns             24.813 ns (slow corner)
+hold slack, both modes, every corner           0 ns             0.038 ns (fast corner)
+clock slew at the clock pins, typical corner   150 ps           95 ps
+slew, capacitance and fanout                   fanout 8         no violation
+static IR drop                                 2%               0.061%
+DRC, routing and antenna violations            0                0
+LVS, equivalence, gate-level bench             clean            passed
+latency, last sample to energy word            48 cycles        46 cycles
+power, typical corner, workload run            none             88.5 mW, 30.6 mW of it in the
+                                                                clock tree
+own checks                                     pass             passed (scan shift, four-state
+                                                                outputs, netlist latency,
+                                                                utilization, no TopMetal2)
+metal density, not checked by sign-off         global, 35% on   no fill, 11.5% (Metal5) to 38.0%
+                                               Metal1 to        (Metal1), 12.4% on TopMetal1,
+                                               Metal5, 25% on   none on TopMetal2
+                                               the top metals
+=============================================  ===============  ==================================
+
+The following are open.
+
+- Setup at the slow corner misses. The failing paths are in the rotation
+  unit of the CORDIC, where the worst runs through one stage's compare and
+  add. This is logic depth, which sizing cannot remove.
+- Run clean2 was built from RTL whose latency is 46 cycles and which has no
+  ``COMMIT`` register. *Corsica-BPM interface* describes the later RTL, with
+  48 cycles and ``COMMIT``, so the views of clean2 do not match it.
+- The block's sign-off did not check metal density, and the block's own
+  metal stays below the kit's global minimum on every layer but Metal1. The chip's
+  fill must therefore cover the block area, on the merged layout.
+- DRC and LVS took the SRAM macros as the kit's black boxes and did not
+  check inside them.
+- IR drop was analysed as static only, and power left out glitches because
+  its activity came from a simulation without cell delays.
+- The shift mode has no hold check between ``clk`` and ``hclk``, because no
+  chain crosses the clocks. Its timing assumes both clocks in phase from one
+  source.
