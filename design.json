@@ -58,7 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=window512",
+      "+test=commit +then=window512",
       "+test=gaps",
       "+test=energy_edges",
       "+test=windows",

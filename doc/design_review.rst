@@ -8,19 +8,22 @@ specification carries their fixes.
 
 A later change splits the configuration registers into a staging set and an
 active set, which a write to ``COMMIT`` loads. It was reviewed in the same
-way before its RTL was written. Rows C4 and C5 give cases 4 and 5 of the
+way, from the requirements and the changed specification. The RTL of the two
+sets was written while the review ran, and the busy bit that the review led
+to was added after it. Rows C4 and C5 give cases 4 and 5 of the
 second list, which the change must handle, with the fix that the
 specification now states. Rows C4.1 and C5.1 to C5.7 are the faults found in
-that review, and their fixes are not yet in the specification. Their cycle
-counts were measured in a simulation of the current RTL.
+that review, with the fix that the specification now states or, where the
+review's fix was not taken, what stays open. Their cycle counts were
+measured in a simulation of the RTL before the change.
 
 Bench runs are named by their plusargs, as ``signoff`` names them, and model
-tests by their pytest name. A test marked planned does not exist yet.
+tests by their pytest name. A fix or test marked open was not made.
 
 ================================  ========  ========================================  ====================================
 failing case                      severity  fix                                       covered by
 ================================  ========  ========================================  ====================================
-R1. At W = 512 port A writes      serious   port B reads at P + 1 - W one cycle       bench ``test=window512``;
+R1. At W = 512 port A writes      serious   port B reads at P + 1 - W one cycle       bench ``test=commit,then=window512``;
 and port B reads the same word              early and holds the word                  ``test_long_window``
 in one cycle
 R2. A gap of 1 to 9 cycles        serious   a first-interval flag travels with each   bench ``test=gaps``
@@ -66,80 +69,80 @@ S3. With L12 = 1 and L23 = 2,     serious   the longer adjacent pair is also tri
 one interval with d12 and d23               one turn either side and the value with   ``test_disturbed_interval_recovers``
 0.45 turn off locks u23 one turn            the smallest abs(L12 u23 - L23 u12) is
 high for the rest of the pulse              kept
-C4. Pulses 33 cycles apart, at    serious   every interval carries a first-interval   bench ``test=spacing`` with a COMMIT
-W = 32 with a one-cycle gap,                flag, and each stage takes its part of    ending each write sequence,
-with new settings written and               the configuration when the flagged        ``test_spacing`` (both planned)
-committed during pulse 1.                   interval reaches it
-Pulse 1's last interval must not
-meet pulse 2's settings in the
-flight and energy stages
-C4.1. The specification keeps     serious   the capture unit loads a second copy      bench ``test=spacing``, pulses of
-one working copy. At N = W = 32             from the working copy at a pulse's first  exactly W samples with one-cycle
-and a one-cycle gap, pulse 2's              strobe, and the flight and energy stages  gaps (planned)
-sample 0 replaces it 2 cycles               take their parts from it. The next first
-after pulse 1's only strobe, and            strobe, which reloads it, comes at
-the flight and energy stages                least 33 cycles later
+C4. Pulses 33 cycles apart, at W  serious   every interval carries a first-interval   bench
+= 32 with a one-cycle gap, with             flag, and each stage takes its part of    ``test=tables,then=spacing,rounding``
+new settings written and                    the configuration when the flagged        (spacing case, each step committed);
+committed during pulse 1. Pulse             interval reaches it                       ``test_spacing``; with
+1's last interval must not meet                                                       STAGE_LOAD_CHECKS, the bench asserts
+pulse 2's settings in the flight                                                      each stage's load before the next
+and energy stages                                                                     first strobe
+C4.1. The specification keeps     serious   the capture unit loads a second copy      the spacing case: 64-sample pulses
+one working copy. At N = W = 32             from the working copy at a pulse's first  at W = 32 with one-cycle gaps, and
+and a one-cycle gap, pulse 2's              strobe, and the flight and energy stages  512-sample pulses, 33 cycles between
+sample 0 replaces it 2 cycles               take their parts from it. The next first  first strobes
+after pulse 1's only strobe, and            strobe, which reloads it, comes at least
+the flight and energy stages                33 cycles later
 take their parts 16 and 18
 cycles after that strobe
-C5. A pulse that starts between   serious   0x0100 to 0x0128 are a staging set. A     bench ``test=commit`` with mp_gate
-two configuration writes runs               write to COMMIT (0x013C) copies it whole  rising between the staging writes
-with some old and some new                  into the active set in one cycle, and     (planned)
-values, and software cannot                 sample 0 takes its working copy from the
+C5. A pulse that starts between   serious   0x0100 to 0x0128 are a staging set. A     bench
+two configuration writes runs               write to COMMIT (0x013C) copies it whole  ``test=commit,then=window512``;
+with some old and some new                  into the active set in one cycle, and     ``test_commit_between_writes``,
+values, and software cannot                 sample 0 takes its working copy from the  ``test_commit_case``
 prevent it                                  active set only
-C5.1. STATUS bit 16 falls 2       serious   STATUS bit 17 (busy) is high from         bench ``test=tables``, an energy
-cycles after a pulse's last                 sample 0 until the pulse's last result    table write after bit 16 falls and
-sample, but at I = 16 the last              set has left, and bits 31:24 count pulse  one after bit 17 falls (planned)
-three intervals read the energy             starts. Tables are written while busy
-table 7, 23 and 39 cycles after             reads 0, and a count that moved across
-it. A write made through the                the writes marks the pulses that may mix
-bridge 14 cycles after a read of            old and new words
+C5.1. STATUS bit 16 falls 2       serious   STATUS bit 17 (busy) stays high for 64    bench ``test=commit`` (busy in and
+cycles after a pulse's last                 cycles after bit 16 falls, past the       after a pulse), ``test=capture``;
+sample, but at I = 16 the last              pulse's last result set and table read,   the mix of table words is not tested
+three intervals read the energy             and tables are written while it reads 0.
+table 7, 23 and 39 cycles after             The pulse count was not added, so a
+it. A write made through the                pulse that starts during table writes
+bridge 14 cycles after a read of            can still meet a mix of words (open)
 bit 16 as 0 changes the energy
 of the last two
-C5.2. Gains of the running mode   serious   the sequencer reads the gains of the      bench ``test=mode_swap``, pulses 33
-written during a pulse are used             mode of the pulse whose interval it       cycles apart with the mode changed
-from whichever interval reads               serves. STATUS bit 18 is set by a commit  by a commit and the old mode
-after each write, which mixes               while busy is high and clears when the    rewritten (planned)
-them as registers were mixed in             last interval of every pulse that
-row C5. Writing another mode and            started before the commit has left. The
-committing it avoids that, but              old mode's gains are written, and
-nothing shows when the last                 results are taken as the new set's, only
-pulse on the old mode has                   once bit 18 reads 0
+C5.2. Gains of the running mode   serious   gains of a mode that the running pulses   none (open)
+written during a pulse are used             do not use are written and brought in by
+from whichever interval reads               a commit of that mode, and busy shows
+after each write, which mixes               when the last pulse has drained. Bit 18
+them as registers were mixed in             was not added (open)
+row C5. Writing another mode and
+committing it avoids that, but
+nothing shows when the last
+pulse on the old mode has
 drained, and the next pulse can
 start 2 cycles after it ends
-C5.3. rst_n is low for 16 cycles  serious   BRIDGE bit 1 is set when the core reset   bench ``test=reset_core``, a core
-after WINDOW, INTERVAL and MODE             reaches hclk and cleared by a read of     reset between staging writes and
-are written, with no transfer in            BRIDGE. Software reads BRIDGE before the  COMMIT (planned)
-flight. The other writes and                staging writes and after COMMIT, and
-COMMIT end OKAY, and the active             writes the whole set and COMMIT again if
-set holds W = 256, I = 256 and              bit 1 was set
+C5.3. rst_n is low for 16 cycles  serious   software reads the staging set back       none (open)
+after WINDOW, INTERVAL and MODE             after COMMIT and, on any difference,
+are written, with no transfer in            writes the set and commits again. BRIDGE
+flight. The other writes and                bit 1 was not added
+COMMIT end OKAY, and the active
+set holds W = 256, I = 256 and
 mode 0 beside the new values,
 the mix that C5 removes
-C5.4. The outcome of COMMIT       minor     a pulse whose sample 0 is in the input    bench ``test=commit``, the mp_gate
-against a pulse start is stated             register before the hclk edge that ends   rise stepped one cycle at a time
-for the commit cycle, which is              the COMMIT address phase takes the old    across a COMMIT transfer (planned)
-not seen at the ports, so the               set, and one after the edge of its OKAY
-bench cannot tell which set a               the new set. In between it takes either
+C5.4. The outcome of COMMIT       minor     a pulse whose sample 0 is in the input    bench ``test=commit`` (COMMIT
+against a pulse start is stated             register before the hclk edge that ends   between sample 0 and the first
+for the commit cycle, which is              the COMMIT address phase takes the old    strobe); the mp_gate rise stepped
+not seen at the ports, so the               set, and one after the edge of its OKAY   across a COMMIT transfer is not
+bench cannot tell which set a               the new set. In between it takes either   tested (open)
 pulse must use when mp_gate                 set, always whole
 rises during the COMMIT transfer
-C5.5. hresetn falls while COMMIT  minor     a core write cut by hresetn is made       bench ``test=reset_fabric``, hresetn
-waits on the bridge. The                    whole or not at all, and which of the     falling in each cycle of a COMMIT
-interface covers a core access              two is free. After hresetn rises,         transfer (planned)
-already made, but not one whose             software writes the staging set and
-req was raised and not yet                  COMMIT again
+C5.5. hresetn falls while COMMIT  minor     a COMMIT that hresetn cuts is made whole  none (open)
+waits on the bridge. The                    or not at all
+interface covers a core access
+already made, but not one whose
+req was raised and not yet
 caught, so whether the commit
 happened is not stated
-C5.6. "The pipeline reads only    minor     only the capture unit reads the active    bench ``test=commit``, a commit
+C5.6. "The pipeline reads only    minor     only the capture unit reads the active    bench ``test=commit``, commit
 the active set" allows a stage              set, in the cycle of sample 0. Every      between sample 0 and the first
-to take its part from the active            later stage takes its part from the       strobe at W = 512 (planned)
-set at the first strobe. At                 working copy or from the second copy of
-W = 512 and a commit at                     C4.1
-sample 100, the pulse would run
-with the old W, I and mode and
-the new spacings, weights, tau0
-and scale
-C5.7. The register bench          minor     none in the specification. The bench      bench ``test=registers``
-writes 0xFFFFFFFF to 0x013C as              lists 0x0138 as unmapped instead and
-an unmapped address, which now              checks that COMMIT reads 0 and changes
+to take its part from the active            later stage takes its part from the       strobe at W = 512 (fails when a
+set at the first strobe. At W =             working copy or from the second copy of   later stage takes the active set)
+512 and a commit at sample 100,             C4.1
+the pulse would run with the old
+W, I and mode and the new
+spacings, weights, tau0 and
+scale
+C5.7. The register bench writes   minor     none in the specification. The bench      bench ``test=registers``
+0xFFFFFFFF to 0x013C as an                  lists 0x0138 as unmapped instead and
+unmapped address, which now                 checks that COMMIT reads 0 and changes
 commits the staging set in the              no staging register
 middle of the test
 ================================  ========  ========================================  ====================================

@@ -5,6 +5,7 @@ datapath value is a Python int in the format of the Corsica-BPM
 specification. Floats are used only to build the CORDIC constants.
 """
 
+import dataclasses
 import math
 from dataclasses import dataclass, field
 
@@ -82,6 +83,25 @@ class Config:
     weight13: int = 0
     tau0: int = 0
     scale: int = 0
+
+
+class ConfigSets:
+    """Staging and active configuration sets, both at the reset values at first. Writes go
+    to the staging set, a commit copies it whole into the active set, and a pulse takes
+    the active set at sample 0."""
+
+    def __init__(self):
+        self.staging = Config()
+        self.active = Config()
+
+    def write(self, name, value):
+        setattr(self.staging, name, value)
+
+    def commit(self):
+        self.active = dataclasses.replace(self.staging)
+
+    def pulse_config(self):
+        return dataclasses.replace(self.active)
 
 
 @dataclass

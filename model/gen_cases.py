@@ -41,10 +41,7 @@ WIDTHS = {
     "window": 10, "interval": 16, "mode": 4, "tau_model": 24, "spacing12": 16, "spacing23": 16,
     "weight12": 20, "weight23": 20, "weight13": 20, "tau0": 24, "scale": 24,
 }
-RESET = {
-    "window": 256, "interval": 256, "mode": 0, "tau_model": 0, "spacing12": 0x0500, "spacing23": 0x0500,
-    "weight12": 0, "weight23": 0, "weight13": 0, "tau0": 0, "scale": 0,
-}
+COMMIT = 0x013C
 STATUS = 0x0140
 RESULTS = 0x0144
 ENERGY = 0x0180
@@ -53,6 +50,7 @@ GAIN = 0x1000
 TABLE = 0x1400
 CAPTURE = 0x4000
 READ = 1 << 31
+BUSY = 1 << 17
 
 # Bus command lengths in clk cycles, about twice a bridge round trip, are used to
 # place configuration writes. A table access can also wait one interval for the sequencer.
@@ -60,8 +58,13 @@ COMMAND_CYCLES = 64
 TABLE_CYCLES = 96
 
 # a single write through the bridge takes 14 to 19 clk cycles, and the bench fails any
-# configuration write that ends after the next pulse start
+# configuration write or commit that ends after the next pulse start
 WRITE_CYCLES = 19
+
+# STATUS busy stays high 64 cycles after bit 16 falls; the margin covers the fall of
+# bit 16 itself after the last sample
+BUSY_CYCLES = 64
+BUSY_MARGIN = 16
 
 # register parts that each later stage takes from the pulse copy
 FLIGHT_PART = ("tau_model", "spacing12", "spacing23", "weight12", "weight23", "weight13")
@@ -171,9 +174,18 @@ class Case:
         self.pulses = []
         self.ends = []
         self.commands = []
-        self.registers = dict(RESET)
+        self.config_sets = model.ConfigSets()
         self.gains = gain_table()
         self.table = energy_table()
+
+    @property
+    def registers(self):
+        """The committed set, which the next pulse takes."""
+        return dataclasses.asdict(self.config_sets.active)
+
+    @property
+    def staged(self):
+        return dataclasses.asdict(self.config_sets.staging)
 
     # stimulus
 
@@ -198,7 +210,7 @@ class Case:
 
     def pulse(self, length, beam):
         start = self.now()
-        config = model.Config(**self.registers)
+        config = self.config_sets.pulse_config()
         n = np.arange(length)
         k = start + n
         tau = beam.tau[0] + (beam.tau[1] - beam.tau[0]) * n / length
@@ -230,7 +242,7 @@ class Case:
     def sample_pulse(self, rows):
         """A pulse of given sample words rather than a beam."""
         start = self.now()
-        self.pulses.append(model.Pulse(start, self.append(rows, 1), model.Config(**self.registers)))
+        self.pulses.append(model.Pulse(start, self.append(rows, 1), self.config_sets.pulse_config()))
         self.ends.append(self.now() - 1)
         return start
 
@@ -242,11 +254,21 @@ class Case:
     def read(self, index, address, expected, kind="register"):
         self.commands.append(Command(index, address, expected, read=True, kind=kind))
 
-    def configure(self, index, values, everything=False):
+    def stage(self, index, values, everything=False):
+        """Staging writes alone, which no pulse uses before the next commit."""
         for name, data in values.items():
-            if everything or stored(name, data) != self.registers[name]:
+            if everything or stored(name, data) != self.staged[name]:
                 self.write(index, REGISTERS[name], data, kind="config")
-                self.registers[name] = stored(name, data)
+                self.config_sets.write(name, stored(name, data))
+
+    def commit(self, index):
+        self.write(index, COMMIT, 1, kind="config")
+        self.config_sets.commit()
+
+    def configure(self, index, values, everything=False):
+        self.stage(index, values, everything)
+        if self.staged != self.registers or everything:
+            self.commit(index)
 
     def setup(self, values):
         self.configure(0, values, everything=True)
@@ -266,7 +288,7 @@ class Case:
     def finish(self):
         results = self.evaluate()
         last = results[-1]
-        index = max(last.index + LATENCY + 16, self.now())
+        index = max(last.index + LATENCY + 16, self.ends[-1] + BUSY_CYCLES + BUSY_MARGIN, self.now())
         self.read(index, STATUS, min(len(self.pulses[-1].samples), 512))
         self.read(index, RESULTS, len(results))
         self.read(index, ENERGY, last.energy)
@@ -493,7 +515,7 @@ def windows():
 
     index = after(start)
     for name, data in (("window", 514), ("window", 33), ("interval", 5)):
-        case.configure(index, {name: data})
+        case.stage(index, {name: data})
         case.read(index, REGISTERS[name], stored(name, data))
     last = settings(32, 16, 13, tau * 1.01, spacing12, spacing23)
     case.configure(index, last | {"window": 33, "interval": 5})
@@ -639,8 +661,12 @@ def capture():
     samples = case.pulses[-1].samples
     case.idle(8)
 
+    # the read is the first command after the setup and goes out at once, so it is made
+    # within two bridge transfers of the pulse end, while busy is surely high
     index = case.now()
-    case.read(index, STATUS, length)
+    assert all(command.index == 0 for command in case.commands)
+    assert index - case.ends[-1] + 2 * WRITE_CYCLES < BUSY_CYCLES
+    case.read(index, STATUS, BUSY | length)
     checks = [(0, word) for word in range(8)] + [(150, 3), (length - 1, 5), (length, 0), (511, 2)]
     for sample, word in checks:
         expected = 0
@@ -740,27 +766,29 @@ def spacing():
     case.setup(settings(32, 16, 9, tau * 1.01, spacing12, spacing23))
     case.idle(16)
 
-    # every change of settings goes out as one write sequence
+    # every change of settings goes out as one write sequence ending with a commit
     def write_settings(index, values):
         written = len(case.commands)
         case.configure(index, values)
         return len(case.commands) - written
 
-    # pulses of 40 samples at W = 32 with one window each; the bridge completes two writes
-    # before the next pulse starts, so every pulse changes one register of the time of
-    # flight and one of the energy unit
+    # Pulses of 64 samples at W = 32 and I = 16 end on a strobe, so at a 1-cycle gap the
+    # next first strobe comes 33 cycles after the last one. The bridge completes two
+    # writes and the commit before the next pulse starts, so every pulse changes one
+    # register of the time of flight and one of the energy unit.
     steps = (("tau_model", 65536, "tau0", 10486), ("spacing12", 64, "scale", -1229),
              ("spacing23", 64, "tau0", -18350), ("weight12", 7000, "scale", 2048),
              ("weight23", -8000, "tau0", 13107), ("weight13", 10000, "scale", -819))
     plan = [(1, step, 1) for step in steps] + [(4, step, -1) for step in steps]
-    start = case.pulse(40, beam)
+    train_length = strobe_length(32, 16, 3)
+    start = case.pulse(train_length, beam)
     for gap, (flight_name, flight_step, energy_name, energy_step), sign in plan:
         values = {flight_name: case.registers[flight_name] + sign * flight_step,
                   energy_name: case.registers[energy_name] + sign * energy_step}
         assert write_settings(after(start, 2), {name: value & ((1 << WIDTHS[name]) - 1)
-                                                for name, value in values.items()}) == 2
+                                                for name, value in values.items()}) == 3
         case.idle(gap)
-        start = case.pulse(40, beam)
+        start = case.pulse(train_length, beam)
     train = len(case.pulses)
 
     # a pulse at W = 512 holds one window, and all its successor's settings are written
@@ -774,7 +802,7 @@ def spacing():
         case.idle(400)
         start = case.pulse(length, beam)
         assert write_settings(after(start, 2), settings(32, 16, 9, tau_of_energy(48_000) * 0.99, 3.1, 3.4,
-                                                        1.96 + 0.01 * number, 16.2)) == 9
+                                                        1.96 + 0.01 * number, 16.2)) == 10
         case.idle(gap)
         case.pulse(strobe_length(32, 16, 6), slow)
     case.finish()
@@ -789,6 +817,68 @@ def spacing():
     print(f"spacing: {train} pulses at W = 32 and 4 pairs from W = 512, first strobes "
           f"{min(spacings)} to {max(spacings)} cycles apart")
     return case
+
+
+def commit():
+    """A pulse that starts between two groups of staging writes, with the commit in it."""
+    case = Case("commit", 13, command_cycles=WRITE_CYCLES)
+    window, count = 512, 8
+    tau = tau_of_energy(60_000)
+    old = settings(window, 64, 6, tau * 1.01, 3.0, 3.5)
+    new = settings(window, 48, 6, tau * 0.99, 3.2, 3.5, scale=16.1)
+    case.setup(old)
+    case.idle(16)
+
+    first = {name: new[name] for name in ("interval", "tau_model", "spacing12")}
+    second = {name: value for name, value in new.items()
+              if name not in first and stored(name, value) != case.registers[name]}
+    assert {"weight12", "scale"} <= second.keys()
+    index = case.now()
+    case.stage(index, first)
+    for name in first:
+        case.read(index, REGISTERS[name], case.staged[name])
+    case.idle(250)
+
+    # mp_gate rises here; the second group, the read-back of the whole staging set and the
+    # commit all fall before the first strobe at W = 512
+    before = Beam((tau, tau_of_energy(60_200)), 3.0, 3.5, positions=((0.4, -0.3), (-0.2, 0.5), (0.1, 0.1)))
+    start = case.pulse(strobe_length(window, 64, count), before)
+    index = after(start, 2)
+    case.stage(index, second)
+    for name, address in REGISTERS.items():
+        case.read(index, address, case.staged[name])
+    case.commit(index)
+    case.read(index, COMMIT, 0)
+    case.idle(3)
+    case.arrival += 0.01
+    beam = Beam((tau_of_energy(60_200), tau_of_energy(59_900)), 3.2, 3.5,
+                positions=((-0.5, 0.2), (0.3, 0.3), (0.2, -0.4)))
+    case.pulse(strobe_length(window, 48, count), beam)
+    case.finish()
+
+    stored_old = model.Config(**{name: stored(name, value) for name, value in old.items()})
+    stored_new = model.Config(**{name: stored(name, value) for name, value in new.items()})
+    assert [pulse.config for pulse in case.pulses] == [stored_old, stored_new]
+    commit_write = next(command for command in case.commands if command.address == COMMIT and command.index > 0)
+    assert start < commit_write.index and commit_write.finish < start + window - 1
+
+    # the first pulse gives other results with the first group alone, with the whole new set,
+    # and with the new parts of the later stages (a copy taken at the first strobe)
+    first_pulse, second_pulse = case.pulses
+    own = result_fields(pulse_results(case, first_pulse))
+    later = {name: getattr(stored_new, name) for name in FLIGHT_PART + ENERGY_PART}
+    for other in (dataclasses.replace(stored_old, **{name: stored(name, first[name]) for name in first}),
+                  stored_new, dataclasses.replace(stored_old, **later)):
+        assert result_fields(pulse_results(case, first_pulse, other)) != own
+    assert (result_fields(pulse_results(case, second_pulse, stored_old))
+            != result_fields(pulse_results(case, second_pulse)))
+    print(f"commit: pulse at sample {start} starts between {len(first)} and {len(second)} staging writes, "
+          f"commit scheduled to end {commit_write.finish - start} cycles into it")
+    return case
+
+
+def result_fields(results):
+    return [(r.index, r.energy, r.phase_word, r.amplitude_word) for r in results]
 
 
 def consistent_before_wrap(u12, u23, spacing12, spacing23):
@@ -970,7 +1060,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     print(f"CORDIC_ITER {ITERATIONS}, latency {LATENCY}, C {model.amplitude_constant(ITERATIONS)}")
     for build in (workload, window512, gaps, energy_edges, windows, unwrap, tables, capture,
-                  extremes, spacing, wrap, rounding):
+                  extremes, spacing, wrap, rounding, commit):
         build().save()
 
 

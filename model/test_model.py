@@ -308,3 +308,69 @@ def test_spacing_fails_without_new_settings(spacing_case):
     unchanged.pulses[1] = dataclasses.replace(unchanged.pulses[1], config=unchanged.pulses[0].config)
     with pytest.raises(AssertionError):
         check_spacing(unchanged)
+
+
+# a pulse that starts between two groups of configuration writes
+
+def check_commit_between_writes():
+    """The pulse that starts between the writes runs with the old committed set, and the
+    pulse after the commit with the whole new set."""
+    old = flight_config(2.0, 2.0, 1.6)
+    new = dataclasses.replace(flight_config(2.5, 2.0, 1.7, interval=64), scale=3 << 11)
+    first = ("interval", "tau_model", "spacing12")
+    second = ("weight12", "weight23", "weight13", "scale")
+    sets = model.ConfigSets()
+    for name, value in dataclasses.asdict(old).items():
+        sets.write(name, value)
+    sets.commit()
+
+    for name in first:
+        sets.write(name, getattr(new, name))
+    started = model.Pulse(0, beam_samples((0.1, 3.3, 6.5), 700), sets.pulse_config())
+    for name in second:
+        sets.write(name, getattr(new, name))
+    assert sets.staging == new
+    sets.commit()
+    following = model.Pulse(703, beam_samples((0.1, 4.35, 7.75), 700), sets.pulse_config())
+    results = model.run([started, following], UNITY_GAINS, LINEAR_TABLE)
+
+    def alone(pulse, config):
+        return result_fields(model.run([dataclasses.replace(pulse, config=config)], UNITY_GAINS, LINEAR_TABLE))
+
+    own = result_fields(r for r in results if r.pulse == 0)
+    mixed = dataclasses.replace(old, **{name: getattr(new, name) for name in first})
+    assert own == alone(started, old)
+    assert own != alone(started, mixed) and own != alone(started, new)
+    assert result_fields(r for r in results if r.pulse == 1) == alone(following, new) != alone(following, old)
+
+
+def test_commit_between_writes():
+    check_commit_between_writes()
+
+
+def write_both_sets(sets, name, value):
+    setattr(sets.staging, name, value)
+    setattr(sets.active, name, value)
+
+
+def test_commit_between_writes_fails_with_writes_to_the_active_set(monkeypatch):
+    monkeypatch.setattr(model.ConfigSets, "write", write_both_sets)
+    with pytest.raises(AssertionError):
+        check_commit_between_writes()
+
+
+def test_commit_between_writes_fails_with_the_staging_set_at_sample_0(monkeypatch):
+    monkeypatch.setattr(model.ConfigSets, "pulse_config", lambda self: dataclasses.replace(self.staging))
+    with pytest.raises(AssertionError):
+        check_commit_between_writes()
+
+
+def test_commit_case():
+    case = gen_cases.commit()
+    assert len(case.pulses) == 2 and case.pulses[0].config != case.pulses[1].config
+
+
+def test_commit_case_fails_with_writes_to_the_active_set(monkeypatch):
+    monkeypatch.setattr(model.ConfigSets, "write", write_both_sets)
+    with pytest.raises(AssertionError):
+        gen_cases.commit()
