@@ -65,3 +65,6 @@ utl::info FLW 931 "antenna diodes: $sram_inputs at SRAM inputs, $driven_gates at
 detailed_placement
 global_connect
 check_placement -verbose
+
+# the repair at global route times the routed lengths at the corner wire models
+source flow/corner_rc.tcl

@@ -73,10 +73,13 @@ export POST_CTS_TCL = flow/cts.tcl
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Timing is repaired after the tree with placement parasitics; the repair at
-# global route reran the router incrementally for 11 minutes and gained
-# nothing (runs/place2.rst). The last misses go to the ECO stage.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, load and timing are repaired again at global route, with the routed
+# lengths at the corner wire models. Placement estimates draw a net straight
+# across the gain and energy tables, which block Metal1 to Metal4, while the
+# router takes it round them: in run final1 three such calibration nets of
+# about 200 um span carried 0.12 to 0.14 pF after routing and setup fell from
+# -0.05 ns after the tree to -2.40 ns.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = flow/antenna.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/antenna_margin.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
