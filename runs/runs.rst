@@ -34,9 +34,14 @@ clean2    same                        grt        n/a       n/a        n/a       
 clean2    same, routed, extracted     route      -0.42     n/a        -0.04     0         0      n/a
 clean2    same, after ECO, flow's     final      -0.20     n/a        0.04      0         0      n/a
 clean2    same, sign-off              final      -0.20     -0.72      0.04      0         0      54.7%
+place7    867a4a7 rotation only       placement  -1.82     -132       n/a       n/a       n/a    n/a
+place8    ea32209, d9327fa flow       placement  -0.002    -0.03      n/a       n/a       n/a    52.7%
+final1    same, 348668f               cts        -0.046    n/a        0.047     n/a       n/a    n/a
+final1    same                        grt        n/a       n/a        n/a       0         n/a    n/a
+final1    same, routed, extracted     route      -2.40     n/a        -0.05     0         0      n/a
 ========  ==========================  =========  ========  =========  ========  ========  =====  ==============
 
-Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone).
+Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, and the final run).
 
 Sign-off figures are at its slow corner (1.08 V, 125 C, extraction at
 1.12 times the nominal capacitance). The flow's own figures use nominal
