@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 signoff = signoff run signoff/corsica_bpm.toml
 results = build/flow/results/ihp-sg13g2/corsica_bpm/base
+reports = build/flow/reports/ihp-sg13g2/corsica_bpm/base
 
 .PHONY: cases check-cases model-test bench function synth floorplan place early check-floorplan check-placed four-state ci ci-function ci-layout own-checks finish signoff
 
@@ -73,9 +74,19 @@ own-checks:
 # own checks; a failing own check fails the target
 # SIGNOFF_ARGS passes options such as --record
 SIGNOFF_JOBS ?= 10
+# The hand-off views come first, and the routed netlist's bench runs on their
+# SPEF beside the sign-off run, which takes the other cores.
+ROUTED_JOBS ?= 5
 signoff: finish
-	$(signoff) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/corsica_bpm; status=$$?; \
+	status=0; $(MAKE) views || status=1; \
+	ROUTED_SPEF_DIR=build/views ROUTED_BENCH_JOBS=$(ROUTED_JOBS) scripts/routed_bench.sh > build/routed_bench.log 2>&1 & bench=$$!; \
+	$(signoff) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/corsica_bpm || status=1; \
+	wait $$bench || status=1; \
+	tail -n 30 build/routed_bench.log; \
 	scripts/own_checks.sh || status=1; \
+	$(MAKE) check-views || status=1; \
+	python3 scripts/clone_list.py --routed build/signoff/corsica_bpm/timing/func/slow_1p08V_125C/sta.tsv \
+		-o build/clones.rst $(reports)/3_4_clones.tsv || status=1; \
 	exit $$status
 
 # hand-off views of the routed block, and a check that each of them loads
@@ -93,6 +104,12 @@ check-views:
 
 # the routed netlist's bench, zero-delay and with SDF delays at both corners,
 # on the SPEF that sign-off writes
+.PHONY: routed-bench
+
+routed-bench:
+	scripts/routed_bench.sh
+
+# the routed netlist's bench, zero-delay and with SDF delays at both corners
 .PHONY: routed-bench
 
 routed-bench:
