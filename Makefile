@@ -108,9 +108,3 @@ check-views:
 
 routed-bench:
 	scripts/routed_bench.sh
-
-# the routed netlist's bench, zero-delay and with SDF delays at both corners
-.PHONY: routed-bench
-
-routed-bench:
-	scripts/routed_bench.sh

@@ -47,3 +47,44 @@ The ECO stage, which repairs setup by sizing alone, cannot recover 2.4 ns,
 so it was stopped. The fix was to repair again at global route, where the
 routed lengths are known, with the corner wire models (53d2883). The flow
 had skipped that repair since run place2, where it gained nothing.
+
+final2: the run that closed setup
+---------------------------------
+
+The same clean clone, pulled to 53d2883, which changes only the global-route
+step; the flow reran from global routing. Then ``make signoff
+SIGNOFF_ARGS=--record`` in that clone, pulled to b0c591d, which changes no
+flow input (``git diff 53d2883 b0c591d -- rtl flow constraints`` is empty),
+so make took the flow as built and ran the sign-off part: the views, the
+routed netlist's bench beside ``signoff``, the own checks, the views check
+and the clone list.
+
+=====================  ==========================================================
+step                   result
+=====================  ==========================================================
+synthesis              3.3 min; 62,341 logic cells, 6,616 registers
+placement              global placement 9.7 min; 4 registers cloned into 7
+                       copies (1.9 min); setup repair to -0.002 ns after 48
+                       rebuffer chain cells were removed (3.9 min)
+clock tree             setup -0.046 ns, hold 0.047 ns, 1,159 hold buffers
+                       (3.9 min)
+global route           0 overflow; repair with routed lengths at the corner wire
+                       models: 20 cells resized and 34 buffers for slew and load,
+                       then setup from -1.350 to -0.668 ns at global-route
+                       parasitics (1,376 resized, 1,331 buffers), 2 hold buffers
+                       (36 min)
+detailed route         20,229 violations after the first pass, 0 after seven
+                       iterations (36 min)
+routed, extracted      setup 0.041 ns, hold 0.002 ns, 6 antenna violations, 1
+                       slew, 3 load, 10 fanout (flow's check at sign-off's
+                       corner model)
+ECO timing round       1 driver sized up, 3 outputs buffered, 20 fanout
+                       buffers; 18 hold buffers; 402 nets routed again
+after the ECO          setup 0.043 ns, hold 0.054 ns, 3 antenna violations;
+                       after one antenna round 0 (42 min with the round)
+final report and GDS   9 min
+=====================  ==========================================================
+
+The flow's own check after the ECO still lists the gain table's A_DOUT[9]
+over its load limit and one buffer over a fanout of 8 (place37012), where
+the flow's timer counts antenna diodes as loads.
