@@ -88,3 +88,51 @@ final report and GDS   9 min
 The flow's own check after the ECO still lists the gain table's A_DOUT[9]
 over its load limit and one buffer over a fanout of 8 (place37012), where
 the flow's timer counts antenna diodes as loads.
+
+Sign-off
+--------
+
+``signoff -j 10 --record`` took 55 minutes beside the routed bench. Its
+verdict:
+
+::
+
+   SIGNOFF FAIL corsica_bpm (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row corsica_bpm:slack:setup/func/slow_1p08V_125C: remove the row
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst calibration/gain_table/macro/A_DOUT[9] 71.18 fF (at most 64)
+   fail capacitance/func/typ_1p20V_25C: 1 pins over; worst calibration/gain_table/macro/A_DOUT[9] 64.08 fF (at most 64)
+
+Every timing item passed. The slack check failed only on the pending row of
+clean2's setup miss, which the commit it ran still held; the row is gone.
+
+===================  ===================  ==========  ===========
+mode, corner         setup (ns)           hold (ns)   run
+===================  ===================  ==========  ===========
+func, slow           +0.043               0.143       final2
+func, typical        +3.257               0.097       final2
+func, fast           +3.871               0.054       final2
+shift, every corner  over +24.9           0.054       final2
+===================  ===================  ==========  ===========
+
+The worst setup path is a delay-line SRAM read (samples/bank_sram[5] to its
+read_data[6] register). The one electrical miss is the gain table's
+A_DOUT[9], whose read register stands at (1027, 612) um, 230 um east of the
+pin at (796, 674) um; the flow's own check after the ECO listed the same
+pin. The ECO buffers SRAM outputs over their limit before it routes, and
+the rerouting made this wire longer after that.
+
+``signoff run --only slack,electrical`` on the same build, with the pending
+list of the next commit, read:
+
+::
+
+   SIGNOFF PARTIAL corsica_bpm (not signed off): 1 passed; open: electrical; ...
+
+Other figures of the run: DRC 0 (862 rules), LVS, equivalence (6,623
+registers), gate-level bench 24 of 24, IR drop 0.06% (0.72 mV), power
+88.73 mW (clock tree 29.8 mW), coverage 99.7% of lines and 98.8% of
+branches, mutants 28 of 30 and 19 of 20, clock slew 90.8 ps, 62,341 logic
+cells. The own checks all passed: 8 scan chains shifted (932, 932, 931,
+931, 931, 931, 932 and 103 flops), four-state, netlist latency 48,
+utilization 55.85%, no TopMetal2 shape. The views check passed every view,
+and the routed bench passed 18 of 18 runs (runs/routed_bench.rst).

@@ -39,6 +39,10 @@ place8    ea32209, d9327fa flow       placement  -0.002    -0.03      n/a       
 final1    same, 348668f               cts        -0.046    n/a        0.047     n/a       n/a    n/a
 final1    same                        grt        n/a       n/a        n/a       0         n/a    n/a
 final1    same, routed, extracted     route      -2.40     n/a        -0.05     0         0      n/a
+final2    same, 53d2883 grt repair    grt        -0.67     n/a        -0.004    0         n/a    n/a
+final2    same, routed, extracted     route      0.041     n/a        0.002     0         0      n/a
+final2    same, after ECO, flow's     final      0.043     n/a        0.054     0         0      n/a
+final2    same, sign-off              final      0.043     0.0        0.054     0         0      55.85%
 ========  ==========================  =========  ========  =========  ========  ========  =====  ==============
 
 Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, and the final run).
