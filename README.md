@@ -75,7 +75,7 @@ It checks that the generated cases are current and runs the model's tests,
 then runs `signoff` on the bench, mutants and coverage beside the flow, which
 takes the design through placement, and then the early sign-off, the
 floorplan check, the placed-design check and the four-state simulation. It
-takes about 20 minutes on 15 cores (1,348 s in the dry run of the runs commit before run final2 ended).
+takes about 20 minutes on 15 cores (1,293 s in the dry run of 8d93e3a).
 
 `make signoff` builds the whole flow to GDS from a clean `build/`, writes
 the hand-off views (`make views`), runs `signoff` on the design
