@@ -5,8 +5,8 @@ Corsica-BPM is placed on the chip as one flat hard macro in IHP SG13G2. It
 takes a single 1.2 V supply from the chip's TopMetal2 grid and two
 asynchronous clocks, ``clk`` for the core and its SRAMs and ``hclk`` for the
 AHB-Lite slave. Ports and registers are given in *Corsica-BPM interface*.
-Figures measured on the layout come from run clean2 (flow of commit 58589d0,
-RTL of commit 8955090), and every table of such figures names its run.
+Figures measured on the layout come from run final2 (flow of commit 53d2883,
+RTL of commit ea32209), and every table of such figures names its run.
 
 Outline and pins
 ----------------
@@ -86,13 +86,13 @@ workload run in the table of section Sign-off status.
 =====  ==========  ========  ====================  ==========
 net    worst drop  of 1.2 V  share of the budget   run
 =====  ==========  ========  ====================  ==========
-VDD    0.664 mV    0.055%    2.8%                  clean2
-VSS    0.727 mV    0.061%    3.0%                  clean2
+VDD    0.668 mV    0.056%    2.8%                  final2
+VSS    0.720 mV    0.060%    3.0%                  final2
 =====  ==========  ========  ====================  ==========
 
 The rest of the budget belongs to the chip, and it must cover the chip's
 grid, TopVia2 and the straps between the chip's vias, which the analysis
-left out. As an estimate from the power of run clean2 and TopMetal1's
+left out. As an estimate from the power of run final2 and TopMetal1's
 0.021 ohm per square, a strap carries about 0.8 mA and would drop about 1.4 mV at its
 middle if fed only at its ends. TopMetal2 straps every 100 um bring that
 below 0.01 mV.
@@ -123,16 +123,18 @@ of the routed trees, from the project's physical check
 =====  ======  ==============  ===============  ==============  ==========
 clock  corner  insertion (ns)  setup skew (ns)  hold skew (ns)  run
 =====  ======  ==============  ===============  ==============  ==========
-clk    slow    1.850 to 2.962  1.846            1.114           clean2
-clk    fast    0.850 to 1.345  0.972            0.449           clean2
-hclk   slow    0.440 to 0.511  0.644            -0.179          clean2
-hclk   fast    0.184 to 0.223  0.622            -0.111          clean2
+clk    slow    1.950 to 2.895  1.790            1.052           final2
+clk    fast    0.890 to 1.309  0.919            -0.430          final2
+hclk   slow    0.399 to 0.475  0.650            -0.171          final2
+hclk   fast    0.169 to 0.210  0.625            -0.107          final2
 =====  ======  ==============  ===============  ==============  ==========
 
 Insertion delay is taken from the pin to the clock pins of the flops and
 SRAMs. The skew figures are the worst over timed register pairs and include
-the clock uncertainty, which makes up most of the ``hclk`` figure. The worst
-``clk`` pair ends on a clock gate, whose clock pin sits ahead of its branch.
+the clock uncertainty, which makes up most of the ``hclk`` figure. A
+negative figure means that the capturing register is clocked later than the
+launching one. The worst ``clk`` setup pair ends on a clock gate, whose clock
+pin sits ahead of its branch.
 
 ========  ==========================================  ======================
 reset     at the pin                                  minimum length
@@ -181,8 +183,8 @@ the budgets as given. The mean arrivals from sign-off are listed below.
 =====  =========  ============  =========  ==========
 clock  slow (ns)  typical (ns)  fast (ns)  run
 =====  =========  ============  =========  ==========
-clk    2.475      1.611         1.134      clean2
-hclk   0.475      0.301         0.203      clean2
+clk    2.454      1.587         1.111      final2
+hclk   0.435      0.276         0.187      final2
 =====  =========  ============  =========  ==========
 
 ``rst_n`` has no budget at the pin, because it is asynchronous. The block
@@ -202,14 +204,14 @@ eight chains. No chain mixes clocks, so none needs a lockup latch.
 =====  ================================  =====  =====  ======
 chain  ports                             clock  flops  run
 =====  ================================  =====  =====  ======
-0      ``scan_in[0]``, ``scan_out[0]``   clk    881    clean2
-1      ``scan_in[1]``, ``scan_out[1]``   clk    880    clean2
-2      ``scan_in[2]``, ``scan_out[2]``   clk    880    clean2
-3      ``scan_in[3]``, ``scan_out[3]``   clk    881    clean2
-4      ``scan_in[4]``, ``scan_out[4]``   clk    880    clean2
-5      ``scan_in[5]``, ``scan_out[5]``   clk    880    clean2
-6      ``scan_in[6]``, ``scan_out[6]``   clk    880    clean2
-7      ``scan_in[7]``, ``scan_out[7]``   hclk   103    clean2
+0      ``scan_in[0]``, ``scan_out[0]``   clk    932    final2
+1      ``scan_in[1]``, ``scan_out[1]``   clk    932    final2
+2      ``scan_in[2]``, ``scan_out[2]``   clk    931    final2
+3      ``scan_in[3]``, ``scan_out[3]``   clk    931    final2
+4      ``scan_in[4]``, ``scan_out[4]``   clk    931    final2
+5      ``scan_in[5]``, ``scan_out[5]``   clk    931    final2
+6      ``scan_in[6]``, ``scan_out[6]``   clk    932    final2
+7      ``scan_in[7]``, ``scan_out[7]``   hclk   103    final2
 =====  ================================  =====  =====  ======
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
@@ -252,7 +254,7 @@ Views
 
 ``make views`` writes the hand-off views of a routed run from its final
 database, and ``make check-views`` loads each of them in the tools. The
-views of run clean2 pass that check.
+views of run final2 pass that check.
 
 ===========  =============================================  ========================================
 view         files                                          content
@@ -293,47 +295,55 @@ The kit has no fast SRAM view at -40 C, so the fast corner takes the one at
 Sign-off status
 ---------------
 
-This section records run clean2, ``make signoff`` from a clean clone of
-commit 58589d0 with RTL of commit 8955090. Its verdict was SIGNOFF FAIL,
-on the setup miss below and on two rows of the pending list left from an
-earlier run, under which nothing failed any more. With those rows removed,
-the slack and electrical checks were run again on the same build, which
-read electrical as passed and slack as open. Every other applicable check
-passed, and so did the project's own checks.
+This section records run final2, ``make signoff`` from a clean clone of
+commit b0c591d, whose flow inputs are those of commit 53d2883 and whose RTL
+is that of commit ea32209. Its verdict was SIGNOFF FAIL on two checks. The
+electrical check failed on one SRAM output over its load limit, which is
+open below. The slack check failed only because the pending list still held
+the setup row of run clean2, under which nothing failed any more. With that
+row removed and the load miss listed as pending, the slack and electrical
+checks were run again on the same build, which read slack as passed and
+electrical as open. The other 26 applicable checks passed, and so did the
+project's own checks, the views check and the bench on the routed netlist.
 
-=============================================  ===============  ==================================
-item                                           limit            run clean2
-=============================================  ===============  ==================================
-setup slack, functional, slow corner           0 ns             -0.201 ns on 8 of 12,962
-                                                                endpoints, TNS -0.72 ns (open)
-setup slack, functional, typical and fast      0 ns             3.016 ns, 3.890 ns
-setup slack, shift                             0 ns             24.813 ns (slow corner)
-hold slack, both modes, every corner           0 ns             0.038 ns (fast corner)
-clock slew at the clock pins, typical corner   150 ps           95 ps
-slew, capacitance and fanout                   fanout 8         no violation
-static IR drop                                 2%               0.061%
+=============================================  ===============  ========================================
+item                                           limit            run final2
+=============================================  ===============  ========================================
+setup slack, functional, slow corner           0 ns             0.043 ns, on an SRAM read path
+setup slack, functional, typical and fast      0 ns             3.257 ns, 3.871 ns
+setup slack, shift                             0 ns             24.944 ns (slow corner)
+hold slack, both modes, every corner           0 ns             0.054 ns (fast corner)
+clock slew at the clock pins, typical corner   150 ps           91 ps
+slew and fanout                                fanout 8         no violation
+load capacitance                               64 fF on SRAM    one pin over, 71.18 fF at the slow
+                                               outputs          corner and 64.08 fF at the typical
+                                                                corner (open)
+static IR drop                                 2%               0.060%
 DRC, routing and antenna violations            0                0
 LVS, equivalence, gate-level bench             clean            passed
-latency, last sample to energy word            48 cycles        46 cycles
-power, typical corner, workload run            none             88.5 mW, 30.6 mW of it in the
+bench on the routed netlist                    every run        18 of 18 passed, 6 of them with slow
+                                                                or fast SDF delays
+latency, last sample to energy word            48 cycles        48 cycles
+power, typical corner, workload run            none             88.7 mW, 29.8 mW of it in the
                                                                 clock tree
 own checks                                     pass             passed (scan shift, four-state
                                                                 outputs, netlist latency,
                                                                 utilization, no TopMetal2)
-metal density, not checked by sign-off         global, 35% on   no fill, 11.5% (Metal5) to 38.0%
+metal density, not checked by sign-off         global, 35% on   no fill, 11.7% (Metal5) to 37.9%
                                                Metal1 to        (Metal1), 12.4% on TopMetal1,
                                                Metal5, 25% on   none on TopMetal2
                                                the top metals
-=============================================  ===============  ==================================
+=============================================  ===============  ========================================
 
 The following are open.
 
-- Setup at the slow corner misses. The failing paths are in the rotation
-  unit of the CORDIC, where the worst runs through one stage's compare and
-  add. This is logic depth, which sizing cannot remove.
-- Run clean2 was built from RTL whose latency is 46 cycles and which has no
-  ``COMMIT`` register. *Corsica-BPM interface* describes the later RTL, with
-  48 cycles and ``COMMIT``, so the views of clean2 do not match it.
+- The gain table's output ``A_DOUT[9]`` (instance
+  ``calibration/gain_table/macro``) drives more than the 64 fF limit in both
+  modes. Its read register stands 230 um east of the pin, and the wire was
+  lengthened when the ECO stage rerouted nets after timing them. The SRAM
+  view is characterised up to 64 fF, so the delay of this output is
+  extrapolated. A further limits repair after the ECO stage's detailed
+  route, which buffers such an SRAM output at its pin, would remove the miss.
 - The block's sign-off did not check metal density, and the block's own
   metal stays below the kit's global minimum on every layer but Metal1. The chip's
   fill must therefore cover the block area, on the merged layout.
