@@ -21,7 +21,11 @@
 # - any data net that repair left above the fanout limit is split.
 # The legalizer moves only what it must, and every net whose cells are new,
 # resized, moved or connected otherwise is routed again. Antenna violations
-# left after that get antenna-only rounds, two at most. The constraints are
+# left after that, and slew, load or fanout misses that the reroute made
+# (run final2: an SRAM output's wire to its register grew from under its
+# load limit to 71 fF once the ECO had routed it again), get further rounds,
+# three at most, of antenna repair and the same limits repair without
+# timing, each routed and checked again. The constraints are
 # read once in this session: OpenSTA cannot replace an input delay that has
 # a reference pin.
 source flow/clock_fanout.tcl
@@ -190,6 +194,17 @@ proc ::eco_split_loads {net name} {
     return $count
 }
 
+# the loads of a net, antenna diodes aside
+proc ::eco_load_count {net} {
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # every data net that drives more than eight cells, antenna diodes aside,
 # after timing repair (run exp_eco: hold repair on full1 left five nets
 # above the limit that the check before it had not listed)
@@ -235,6 +250,11 @@ proc ::eco_limits_repair {violators} {
         }
         set inst [$driver getInst]
         if {$kind eq "fanout"} {
+            if {[::eco_load_count $net] <= 8} {
+                # the timer counts antenna diodes as loads; sign-off does not
+                utl::info FLW 975 "fanout miss at $pin left: eight loads or fewer besides antenna diodes"
+                continue
+            }
             incr split [::eco_split_loads $net eco_fanout_[$inst getId]]
         } elseif {[[$inst getMaster] isBlock]} {
             # an SRAM output: a buffer beside the pin drives the wire
@@ -257,6 +277,7 @@ proc ::eco_limits_repair {violators} {
     }
     utl::info FLW 973 "limits: $sized drivers sized up, $buffered outputs buffered,\
         $split fanout buffers, $left left"
+    return [expr {$sized + $buffered + $split}]
 }
 
 # a delay cell ahead of each pin that still misses hold by more than the
@@ -350,16 +371,25 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 lassign [::eco_check 5_3_eco.odb] setup_slack hold_slack antenna_nets slew_pins cap_pins fanout_pins
 
-# antenna rounds
-for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
+# antenna and limits rounds on the routed result
+for {set round 1} {$round <= 3 && ($antenna_nets > 0 || $slew_pins > 0 || $cap_pins > 0
+                                  || $fanout_pins > 0)} {incr round} {
     set before [::eco_snapshot]
-    remove_fillers
     global_route -start_incremental
-    repair_antennas -ratio_margin 30
+    set edits [::eco_limits_repair [::eco_limits 5_3_eco.odb]]
+    if {$antenna_nets == 0 && $edits == 0} {
+        global_route -end_incremental
+        utl::info FLW 976 "ECO round $round: no repair applies, rounds end"
+        break
+    }
+    remove_fillers
+    if {$antenna_nets > 0} {
+        repair_antennas -ratio_margin 30
+    }
     ::eco_refill
-    utl::info FLW 964 "ECO antenna round $round: [::eco_unroute_changed $before] nets routed again"
+    utl::info FLW 964 "ECO round $round: [::eco_unroute_changed $before] nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_antenna${round}_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_round${round}_drc.rpt -verbose 1
     orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
     lassign [::eco_check 5_3_eco.odb] setup_slack hold_slack antenna_nets slew_pins cap_pins fanout_pins
 }
