@@ -58,7 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=commit +then=window512",
+      "+test=commit +then=window512,commit_step,commit_hreset",
       "+test=gaps",
       "+test=energy_edges",
       "+test=windows",

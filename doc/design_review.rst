@@ -117,20 +117,20 @@ COMMIT end OKAY, and the active
 set holds W = 256, I = 256 and
 mode 0 beside the new values,
 the mix that C5 removes
-C5.4. The outcome of COMMIT       minor     a pulse whose sample 0 is in the input    bench ``test=commit`` (COMMIT
-against a pulse start is stated             register before the hclk edge that ends   between sample 0 and the first
-for the commit cycle, which is              the COMMIT address phase takes the old    strobe); the mp_gate rise stepped
-not seen at the ports, so the               set, and one after the edge of its OKAY   across a COMMIT transfer is not
-bench cannot tell which set a               the new set. In between it takes either   tested (open)
-pulse must use when mp_gate                 set, always whole
-rises during the COMMIT transfer
-C5.5. hresetn falls while COMMIT  minor     a COMMIT that hresetn cuts is made whole  none (open)
-waits on the bridge. The                    or not at all
-interface covers a core access
-already made, but not one whose
-req was raised and not yet
-caught, so whether the commit
-happened is not stated
+C5.4. The outcome of COMMIT       minor     a pulse whose sample 0 is in the input    bench
+against a pulse start is stated             register before the hclk edge that ends   ``test=commit,then=window512,commit_step,commit_hreset``.
+for the commit cycle, which is              the COMMIT address phase takes the old    The commit case puts COMMIT between
+not seen at the ports, so the               set, and one after the edge of its OKAY   sample 0 and the first strobe, and
+bench cannot tell which set a               the new set. In between it takes either   commit_step steps the mp_gate rise
+pulse must use when mp_gate                 set, always whole                         across a COMMIT transfer by less
+rises during the COMMIT transfer                                                      than one clk cycle
+C5.5. hresetn falls while COMMIT  minor     a COMMIT that hresetn cuts is made whole  bench
+waits on the bridge. The                    or not at all                             ``test=commit,then=window512,commit_step,commit_hreset``.
+interface covers a core access                                                        commit_hreset lowers hresetn at
+already made, but not one whose                                                       offsets through a COMMIT transfer,
+req was raised and not yet                                                            then checks a pulse against each
+caught, so whether the commit                                                         whole set and reads the staging set
+happened is not stated                                                                back
 C5.6. "The pipeline reads only    minor     only the capture unit reads the active    bench ``test=commit``, commit
 the active set" allows a stage              set, in the cycle of sample 0. Every      between sample 0 and the first
 to take its part from the active            later stage takes its part from the       strobe at W = 512 (fails when a

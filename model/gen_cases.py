@@ -175,6 +175,7 @@ class Case:
         self.ends = []
         self.commands = []
         self.config_sets = model.ConfigSets()
+        self.extra_info = []
         self.gains = gain_table()
         self.table = energy_table()
 
@@ -349,6 +350,7 @@ class Case:
     def save(self):
         results = self.results
         info = [len(self.words), len(results), len(self.commands), ITERATIONS, 1, int(self.capture)]
+        info += self.extra_info
         files = {
             "info": [f"{word:08x}" for word in info],
             "stim": [f"{self.stimulus_word(k):048x}" for k in range(len(self.words))],
@@ -881,6 +883,61 @@ def result_fields(results):
     return [(r.index, r.energy, r.phase_word, r.amplitude_word) for r in results]
 
 
+# the bench takes these bus command indices as whole register lists, not as stream positions
+STAGE_OLD = 1
+STAGE_NEW = 2
+
+
+def commit_step(new=None):
+    """One short pulse and two whole configuration sets, for the runs that commit while the
+    pulse starts (commit_step) and cut the commit with hresetn (commit_hreset). The
+    expected results hold the pulse run with the old set, then with the new set."""
+    case = Case("commit_step", 14)
+    tau = tau_of_energy(55_000)
+    old = settings(32, 16, 4, tau, 3.0, 3.5)
+    if new is None:
+        new = settings(36, 20, 10, tau + 1.0 / 3.0, 3.25, 3.1, 1.97, 16.3)
+    case.configure(0, old, everything=True)
+    case.idle(16)
+    beam = Beam((tau, tau_of_energy(55_300)), 3.0, 3.5, level=3000.0,
+                positions=((0.4, -0.3), (-0.2, 0.5), (0.1, 0.1)))
+    case.pulse(72, beam)
+    case.idle(8)
+
+    pulse = case.pulses[0]
+    sets = [model.Config(**{name: stored(name, value) for name, value in values.items()})
+            for values in (old, new)]
+    runs = [pulse_results(case, pulse, config) for config in sets]
+    case.results = runs[0] + runs[1]
+    case.extra_info = [len(runs[0])]
+
+    # only the entries that the pulse reads, since the bench reuses whatever the tables hold
+    for config in sets:
+        for channel in range(model.CHANNELS):
+            entry = config.mode << 4 | channel
+            case.write(0, GAIN + 4 * entry, case.gains[entry], kind="table")
+    entries = sorted({k for r in case.results for k in (r.index_word >> 16, model.next_entry(r.index_word >> 16))})
+    for k in entries:
+        case.write(0, TABLE + 4 * k, case.table[k], kind="table")
+    for index, values in ((STAGE_OLD, old), (STAGE_NEW, new)):
+        for name, data in values.items():
+            case.write(index, REGISTERS[name], data, kind="config")
+
+    # every result of one set differs from every result of the other in each field, and a
+    # set with any one register taken from the other gives other results than both
+    assert all(0 < r.index_word < model.INDEX_LIMIT for r in case.results)
+    for a, b in itertools.product(*runs):
+        assert a.energy != b.energy and a.phase_word != b.phase_word and a.amplitude_word != b.amplitude_word
+    for name in REGISTERS:
+        for own, other in ((0, 1), (1, 0)):
+            mixed = dataclasses.replace(sets[own], **{name: getattr(sets[other], name)})
+            fields = result_fields(pulse_results(case, pulse, mixed))
+            assert fields != result_fields(runs[0]) and fields != result_fields(runs[1]), (name, own)
+    print(f"commit_step: a pulse of {len(pulse.samples)} samples gives {len(runs[0])} result sets with the old "
+          f"set and {len(runs[1])} with the new, any one register mixed in gives others")
+    return case
+
+
 def consistent_before_wrap(u12, u23, spacing12, spacing23):
     """Consistency step that judges each candidate before its 24-bit wrap."""
     best = None
@@ -1060,7 +1117,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     print(f"CORDIC_ITER {ITERATIONS}, latency {LATENCY}, C {model.amplitude_constant(ITERATIONS)}")
     for build in (workload, window512, gaps, energy_edges, windows, unwrap, tables, capture,
-                  extremes, spacing, wrap, rounding, commit):
+                  extremes, spacing, wrap, rounding, commit, commit_step):
         build().save()
 
 

@@ -374,3 +374,17 @@ def test_commit_case_fails_with_writes_to_the_active_set(monkeypatch):
     monkeypatch.setattr(model.ConfigSets, "write", write_both_sets)
     with pytest.raises(AssertionError):
         gen_cases.commit()
+
+
+# two whole sets for the commit runs
+
+def test_commit_step_case():
+    case = gen_cases.commit_step()
+    assert case.extra_info == [3] and len(case.results) == 5
+
+
+def test_commit_step_case_fails_with_tau0_shared():
+    tau = gen_cases.tau_of_energy(55_000)
+    shared = gen_cases.settings(36, 20, 10, tau + 1.0 / 3.0, 3.25, 3.1, gen_cases.TABLE_TAU0, 16.3)
+    with pytest.raises(AssertionError):
+        gen_cases.commit_step(shared)
