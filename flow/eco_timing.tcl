@@ -98,7 +98,37 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
+
+# SRAM outputs near their load limit
+# The violator list left out two SRAM outputs at 64.7 and 64.8 fF against
+# their 64 fF limit (run final3), and sign-off's own extraction, which reads
+# such a pin up to about 1% apart from this one, failed one of them. Every
+# SRAM output above 95% of the limit at the slow corner is listed as well.
+set sram_load_limit 0.064
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set net [[$term getNet] getName]
+        sta::redirect_string_begin
+        report_net -corner slow -digits 5 $net
+        set text [sta::redirect_string_end]
+        if {![regexp {Total capacitance:\s+(?:[0-9.]+-)?([0-9.]+)} $text -> load]} {
+            utl::error FLW 977 "no total capacitance in the report of net $net"
+        }
+        if {$load > 0.95 * $sram_load_limit} {
+            set pin [string map {\\ {}} [$inst getName]]/[[$term getMTerm] getName]
+            utl::info FLW 978 [format "%s drives %.2f fF, within 5%% of its limit" $pin [expr {$load * 1e3}]]
+            lappend violators [list cap $pin]
+        }
+    }
+}
 set violators [lsort -unique $violators]
+set cap [llength [lsearch -all -index 0 $violators cap]]
 set file [open $::env(RESULTS_DIR)/$stem.limits w]
 foreach violator $violators {
     puts $file $violator
