@@ -86,7 +86,7 @@
   },
   "goal": {
     "figure": "bench_max_latency_cycles",
-    "claimed": 46
+    "claimed": 48
   },
   "lineage": {
     "kind": "own",

@@ -5,8 +5,9 @@ Corsica-BPM is placed on the chip as one flat hard macro in IHP SG13G2. It
 takes a single 1.2 V supply from the chip's TopMetal2 grid and two
 asynchronous clocks, ``clk`` for the core and its SRAMs and ``hclk`` for the
 AHB-Lite slave. Ports and registers are given in *Corsica-BPM interface*.
-Figures measured on the layout come from run final2 (flow of commit 53d2883,
-RTL of commit ea32209), and every table of such figures names its run.
+Figures measured on the layout come from run final4, the run of release 1.0
+(flow of commit 938b427, RTL of commit ea32209), and every table of such
+figures names its run.
 
 Outline and pins
 ----------------
@@ -86,13 +87,13 @@ workload run in the table of section Sign-off status.
 =====  ==========  ========  ====================  ==========
 net    worst drop  of 1.2 V  share of the budget   run
 =====  ==========  ========  ====================  ==========
-VDD    0.668 mV    0.056%    2.8%                  final2
-VSS    0.720 mV    0.060%    3.0%                  final2
+VDD    0.668 mV    0.056%    2.8%                  final4
+VSS    0.728 mV    0.061%    3.0%                  final4
 =====  ==========  ========  ====================  ==========
 
 The rest of the budget belongs to the chip, and it must cover the chip's
 grid, TopVia2 and the straps between the chip's vias, which the analysis
-left out. As an estimate from the power of run final2 and TopMetal1's
+left out. As an estimate from the power of run final4 and TopMetal1's
 0.021 ohm per square, a strap carries about 0.8 mA and would drop about 1.4 mV at its
 middle if fed only at its ends. TopMetal2 straps every 100 um bring that
 below 0.01 mV.
@@ -123,10 +124,10 @@ of the routed trees, from the project's physical check
 =====  ======  ==============  ===============  ==============  ==========
 clock  corner  insertion (ns)  setup skew (ns)  hold skew (ns)  run
 =====  ======  ==============  ===============  ==============  ==========
-clk    slow    1.950 to 2.895  1.790            1.052           final2
-clk    fast    0.890 to 1.309  0.919            -0.430          final2
-hclk   slow    0.399 to 0.475  0.650            -0.171          final2
-hclk   fast    0.169 to 0.210  0.625            -0.107          final2
+clk    slow    1.896 to 2.813  1.781            1.053           final4
+clk    fast    0.921 to 1.349  0.918            -0.438          final4
+hclk   slow    0.394 to 0.470  0.649            -0.170          final4
+hclk   fast    0.170 to 0.212  0.626            -0.108          final4
 =====  ======  ==============  ===============  ==============  ==========
 
 Insertion delay is taken from the pin to the clock pins of the flops and
@@ -183,8 +184,8 @@ the budgets as given. The mean arrivals from sign-off are listed below.
 =====  =========  ============  =========  ==========
 clock  slow (ns)  typical (ns)  fast (ns)  run
 =====  =========  ============  =========  ==========
-clk    2.454      1.587         1.111      final2
-hclk   0.435      0.276         0.187      final2
+clk    2.453      1.587         1.110      final4
+hclk   0.435      0.276         0.187      final4
 =====  =========  ============  =========  ==========
 
 ``rst_n`` has no budget at the pin, because it is asynchronous. The block
@@ -204,14 +205,14 @@ eight chains. No chain mixes clocks, so none needs a lockup latch.
 =====  ================================  =====  =====  ======
 chain  ports                             clock  flops  run
 =====  ================================  =====  =====  ======
-0      ``scan_in[0]``, ``scan_out[0]``   clk    932    final2
-1      ``scan_in[1]``, ``scan_out[1]``   clk    932    final2
-2      ``scan_in[2]``, ``scan_out[2]``   clk    931    final2
-3      ``scan_in[3]``, ``scan_out[3]``   clk    931    final2
-4      ``scan_in[4]``, ``scan_out[4]``   clk    931    final2
-5      ``scan_in[5]``, ``scan_out[5]``   clk    931    final2
-6      ``scan_in[6]``, ``scan_out[6]``   clk    932    final2
-7      ``scan_in[7]``, ``scan_out[7]``   hclk   103    final2
+0      ``scan_in[0]``, ``scan_out[0]``   clk    932    final4
+1      ``scan_in[1]``, ``scan_out[1]``   clk    932    final4
+2      ``scan_in[2]``, ``scan_out[2]``   clk    931    final4
+3      ``scan_in[3]``, ``scan_out[3]``   clk    931    final4
+4      ``scan_in[4]``, ``scan_out[4]``   clk    931    final4
+5      ``scan_in[5]``, ``scan_out[5]``   clk    931    final4
+6      ``scan_in[6]``, ``scan_out[6]``   clk    932    final4
+7      ``scan_in[7]``, ``scan_out[7]``   hclk   103    final4
 =====  ================================  =====  =====  ======
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
@@ -254,7 +255,7 @@ Views
 
 ``make views`` writes the hand-off views of a routed run from its final
 database, and ``make check-views`` loads each of them in the tools. The
-views of run final2 pass that check.
+views of run final4 pass that check.
 
 ===========  =============================================  ========================================
 view         files                                          content
@@ -295,34 +296,31 @@ The kit has no fast SRAM view at -40 C, so the fast corner takes the one at
 Sign-off status
 ---------------
 
-This section records run final2, ``make signoff`` from a clean clone of
-commit b0c591d, whose flow inputs are those of commit 53d2883 and whose RTL
-is that of commit ea32209. Its verdict was SIGNOFF FAIL on two checks. The
-electrical check failed on one SRAM output over its load limit, which is
-open below. The slack check failed only because the pending list still held
-the setup row of run clean2, under which nothing failed any more. With that
-row removed and the load miss listed as pending, the slack and electrical
-checks were run again on the same build, which read slack as passed and
-electrical as open. The other 26 applicable checks passed, and so did the
-project's own checks, the views check and the bench on the routed netlist.
+This section records run final4, ``make signoff`` in a clean clone whose
+flow ran at commit 3bd7610 and was rebuilt from the ECO stage at commit
+938b427, whose design, constraints and flow release 1.0 (commit b0aa4f6)
+holds. Sign-off gave SIGNOFF PASS, and the release run on the same build
+(``signoff --release``) gave SIGNOFF PASS too. The project's own checks and
+the views check passed. The bench on the routed netlist did not build in
+that run, because Icarus refused two display lines of the bench. It was run
+again on the same build after the fix in commit b0aa4f6, and one case with
+SDF delays ran into its time-out (open below).
 
 =============================================  ===============  ========================================
-item                                           limit            run final2
+item                                           limit            run final4
 =============================================  ===============  ========================================
-setup slack, functional, slow corner           0 ns             0.043 ns, on an SRAM read path
-setup slack, functional, typical and fast      0 ns             3.257 ns, 3.871 ns
-setup slack, shift                             0 ns             24.944 ns (slow corner)
-hold slack, both modes, every corner           0 ns             0.054 ns (fast corner)
+setup slack, functional, slow corner           0 ns             0.091 ns
+setup slack, functional, typical and fast      0 ns             3.242 ns, 3.871 ns
+setup slack, shift                             0 ns             24.946 ns (slow corner)
+hold slack, both modes, every corner           0 ns             0.053 ns (fast corner)
 clock slew at the clock pins, typical corner   150 ps           91 ps
-slew and fanout                                fanout 8         no violation
-load capacitance                               64 fF on SRAM    one pin over, 71.18 fF at the slow
-                                               outputs          corner and 64.08 fF at the typical
-                                                                corner (open)
-static IR drop                                 2%               0.060%
+slew, load and fanout                          the kit's and    no violation
+                                               fanout 8
+static IR drop                                 2%               0.061%
 DRC, routing and antenna violations            0                0
 LVS, equivalence, gate-level bench             clean            passed
-bench on the routed netlist                    every run        18 of 18 passed, 6 of them with slow
-                                                                or fast SDF delays
+bench on the routed netlist                    every run        16 of 18 passed; gaps with SDF
+                                                                delays timed out at both corners
 latency, last sample to energy word            48 cycles        48 cycles
 power, typical corner, workload run            none             88.7 mW, 29.8 mW of it in the
                                                                 clock tree
@@ -331,19 +329,15 @@ own checks                                     pass             passed (scan shi
                                                                 utilization, no TopMetal2)
 metal density, not checked by sign-off         global, 35% on   no fill, 11.7% (Metal5) to 37.9%
                                                Metal1 to        (Metal1), 12.4% on TopMetal1,
-                                               Metal5, 25% on   none on TopMetal2
+                                               Metal5, 25% on   none on TopMetal2 (run final2)
                                                the top metals
 =============================================  ===============  ========================================
 
 The following are open.
 
-- The gain table's output ``A_DOUT[9]`` (instance
-  ``calibration/gain_table/macro``) drives more than the 64 fF limit in both
-  modes. Its read register stands 230 um east of the pin, and the wire was
-  lengthened when the ECO stage rerouted nets after timing them. The SRAM
-  view is characterised up to 64 fF, so the delay of this output is
-  extrapolated. A further limits repair after the ECO stage's detailed
-  route, which buffers such an SRAM output at its pin, would remove the miss.
+- The gaps case on the routed netlist with SDF delays ran into its
+  40-minute time-out at both corners in run final4, with every result
+  output by then at latency 48.
 - The block's sign-off did not check metal density, and the block's own
   metal stays below the kit's global minimum on every layer but Metal1. The chip's
   fill must therefore cover the block area, on the merged layout.

@@ -136,3 +136,131 @@ cells. The own checks all passed: 8 scan chains shifted (932, 932, 931,
 931, 931, 931, 932 and 103 flops), four-state, netlist latency 48,
 utilization 55.85%, no TopMetal2 shape. The views check passed every view,
 and the routed bench passed 18 of 18 runs (runs/routed_bench.rst).
+
+final3: a load miss that the flow's check did not list
+------------------------------------------------------
+
+``make signoff`` in a clean clone of 3bd7610, which carries the limits
+rounds after the ECO's route (b8af2bc) and an empty pending list. The flow
+to 5_2_route matched final2 in every log line and figure, as the flow is
+deterministic at 8 threads. The first attempt passed ``--record --release``
+together, which ``signoff`` refuses (``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``), so
+``make signoff SIGNOFF_ARGS=--record`` was started again on the built flow.
+
+The ECO stage no longer splits fanout misses that count only antenna diodes
+beyond eight loads. All ten of run final2's were of that kind, so the timing
+round rerouted 171 nets instead of 402, and the A_DOUT[9] wire stayed under
+its limit:
+
+::
+
+   [INFO FLW-0973] limits: 1 drivers sized up, 3 outputs buffered, 0 fanout buffers, 0 left
+   [INFO FLW-0952] ECO timing round: 171 nets routed again
+   [INFO FLW-0955] 5_3_eco: setup 0.037 ns, hold 0.052 ns, 0 antenna violations, 0 slew, 0 load, 11 fanout
+   [INFO FLW-0976] ECO round 1: no repair applies, rounds end
+
+The limits rounds therefore had nothing to repair in this run. Sign-off
+failed the electrical check on another SRAM output:
+
+::
+
+   samples/bank_sram[0].sram/macro/B_DOUT[7]   64.000000   64.785080   -0.785078 (VIOLATED)
+
+The flow's check had not listed it. In the ECO session, OpenSTA's
+``report_check_types -max_capacitance`` shows this pin as violated at
+64.79 fF, while its ``-violators`` list and
+``sta::max_capacitance_violation_count`` leave it out. The slow-corner
+loads of all SRAM outputs, read from ``report_net`` on the same
+parasitics, gave six above 60.8 fF (95% of the limit), the worst-slack read
+path among them:
+
+=============================================  =========  ==============
+SRAM output                                    load (fF)  setup slack (ns)
+=============================================  =========  ==============
+samples/bank_sram[0].sram/macro/B_DOUT[7]      64.79      0.603
+samples/bank_sram[5].sram/macro/B_DOUT[6]      64.70      0.037
+lookup/energy_table/macro/A_DOUT[2]            63.04      2.470
+samples/bank_sram[1].sram/macro/B_DOUT[30]     61.40      0.532
+calibration/gain_table/macro/A_DOUT[9]         60.96      2.080
+lookup/energy_table/macro/A_DOUT[1]            60.87      2.476
+=============================================  =========  ==============
+
+The fix (938b427) lists every SRAM output above 95% of its limit at the
+slow corner in the routed check, so that the ECO's timing round and its
+limits rounds buffer it at the pin. The sign-off run was stopped during its
+DRC check to free the build for the ECO stage. By then 25 checks had
+passed, among them slack (42 of 42 items), gatesim, equivalence, LVS,
+routing, IR drop and mutants, and electrical had failed on this one pin in
+the slow corner of both modes.
+
+final4: the release run
+-----------------------
+
+The clone of final3 was pulled to 938b427, and the flow was rebuilt from
+the ECO stage with ``make do-5_3_fillcell`` and ``make finish`` of the flow's
+makefile, since the stages before it have the same inputs at both commits.
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` then ran on that
+build, and four minutes later ``signoff run signoff/corsica_bpm.toml
+--release -j 6 --out build/signoff/release`` beside it.
+
+The routed check found nine SRAM outputs above 95% of their load limit
+before the ECO, the three delay-line outputs that were already over it and
+the six of the table in final3. The timing round buffered all nine, and
+the check after the ECO's route found none:
+
+::
+
+   [INFO FLW-0955] 5_2_route: setup 0.041 ns, hold 0.002 ns, 6 antenna violations, 1 slew, 9 load, 10 fanout
+   [INFO FLW-0973] limits: 1 drivers sized up, 9 outputs buffered, 0 fanout buffers, 0 left
+   [INFO FLW-0952] ECO timing round: 231 nets routed again
+   [INFO FLW-0955] 5_3_eco: setup 0.091 ns, hold 0.053 ns, 0 antenna violations, 0 slew, 0 load, 11 fanout
+   [INFO FLW-0976] ECO round 1: no repair applies, rounds end
+
+Setup rose from 0.037 to 0.091 ns. The path with the least slack in
+final3 started at samples/bank_sram[5] B_DOUT[6], one of the buffered
+outputs, which had driven 64.70 fF. The eleven fanout figures count antenna diodes,
+and none of those drivers has more than eight other loads.
+
+Sign-off of final4
+~~~~~~~~~~~~~~~~~~
+
+``signoff -j 8 --record`` took 63 minutes, the release run beside it 43.
+Their verdicts:
+
+::
+
+   SIGNOFF PASS corsica_bpm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS corsica_bpm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release run compared its figures with runs/signoff.csv as committed,
+which held run final2's figures, since the record run had not yet written
+its own (19 of 19 record items within 2%). It ran DRC without the kit's
+extra rules, as ``signoff`` does for a release of over 10,000 cells; the
+record run's DRC included them and found no violation.
+
+===================  ==========  ==========  ===========
+mode, corner         setup (ns)  hold (ns)   run
+===================  ==========  ==========  ===========
+func, slow           +0.091      0.141       final4
+func, typical        +3.242      0.095       final4
+func, fast           +3.871      0.053       final4
+shift, every corner  over +24.9  0.053       final4
+===================  ==========  ==========  ===========
+
+Other figures of the run: no slew, load or fanout violator, DRC 0, LVS,
+equivalence (203 of 22,755 compare points rest on 20,000 random cycles, as
+in earlier runs), gate-level bench 24 of 24, IR drop 0.061% (0.728 mV),
+power 88.71 mW (clock tree 29.8 mW), coverage 99.7% of lines and 98.8% of
+branches, mutants 28 of 30 and 19 of 20, clock slew 90.8 ps, 62,341 logic
+cells, 83,200 placed cells, utilization 55.84%. The design's claimed
+latency in ``design.json`` still read 46 cycles, which ``signoff`` notes
+and does not judge; it was corrected to 48 afterwards.
+
+``make signoff`` itself ended in failure, because the routed netlist's
+bench stopped before its first run: Icarus refused two display lines of the
+new commit cases (``Data types bool and string of ternary do not match``).
+Sign-off, the own checks and the views check passed. The lines were fixed
+in b0aa4f6, and the bench was run again on the same build and views at that
+commit: 16 of 18 runs passed, and the gaps case with SDF delays ran into
+its 40-minute time-out at both corners (runs/routed_bench.rst).

@@ -186,6 +186,8 @@ def convert_sdf(source, netlist, target, select):
 KNOWN = [
     re.compile(r"run \S+: \d+ clk cycles, .*"),
     re.compile(r"case \S+: .*"),
+    re.compile(r"commit_step \d+: sample 0 at .*"),
+    re.compile(r"commit_hreset, hresetn falling .*"),
     re.compile(r"checked .*"),
     re.compile(r"note: .*"),
     re.compile(r"bus: .*"),

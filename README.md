@@ -13,52 +13,65 @@ output interval (down to 16 cycles) at a fixed latency of 48 cycles. A
 reads back the last 512 samples of each macropulse. The block is one flat
 hard macro in IHP SG13G2 with six two-port and two single-port SRAMs.
 
+**Release 1.0** is commit b0aa4f6, signed off by run `final4`:
+`signoff` in `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS, and
+`signoff run signoff/corsica_bpm.toml --release` on the same build gave
+SIGNOFF PASS (runs/final.rst). The design, constraints and flow of b0aa4f6
+are those of 938b427, on which the run's flow and sign-off ran. b0aa4f6
+adds a fix to two display lines of the bench, which Icarus had refused, so
+that `make signoff` itself ended in failure on the routed netlist's bench.
+That bench was run again on the same build at b0aa4f6: 16 of 18 runs
+passed, and the gaps case with SDF delays ran into its 40-minute time-out
+at both corners (runs/routed_bench.rst).
+Later commits add only records, documents, the latency that `design.json`
+claims, corrected from 46 to 48 cycles (sign-off notes that figure and does
+not judge it), and the report lines of the commit cases to the routed
+bench's log parser.
+
 ![routed layout](doc/routed.png)
 
-The picture is the routed design of run `final2` (RTL of 867a4a7 and
-ea32209, flow of 53d2883), from the flow's final report: the six
+The picture is the routed design of run `final4` (RTL of 867a4a7 and
+ea32209, flow of 938b427), from the flow's final report: the six
 delay-line SRAMs in rows along the north and south edges, the gain table in
 the west of the datapath band and the energy table near the east edge, the
 samples entering on the west edge, results leaving on the east edge and the
 AHB-Lite pins on the north edge.
 
-**The block is not signed off.** Run `final2` is `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of the repository: the flow to GDS
-at 8 threads, the hand-off views, `signoff` in both modes at every corner
-beside the routed netlist's bench, and the project's own checks. Setup and
-hold are met at every corner and mode (setup +0.043 ns at the slow corner),
-and 26 checks pass, among them DRC, LVS, equivalence, routing, antennas, IR
-drop, clocks, the gate-level bench, coverage and mutants. One check fails:
-the gain table's read-data pin A_DOUT[9] drives 71.18 fF at the slow corner
-against its 64 fF limit (64.08 fF typical). It stands in `signoff/pending`,
-and `signoff --only slack,electrical` on the same build reads it as open
-(see *Open items* and runs/final.rst). The verdict of the run itself was
-SIGNOFF FAIL, because the pending list of the commit it ran still held the
-setup row of run clean2, which no longer failed; that row is gone.
+Run `final4` began as `make signoff` in a clean clone of 3bd7610. Its flow
+ran to GDS at 8 threads, and its sign-off failed one SRAM output's load
+limit (run `final3`). The clone was then pulled to 938b427, which changes
+only the ECO stage's routed check, and the flow was rebuilt from the ECO
+stage (`do-5_3_fillcell`, then `finish`) before `make signoff
+SIGNOFF_ARGS=--record` ran again on it. The stages before the ECO have the
+same inputs at both commits. Setup and hold are met at every corner and
+mode (setup +0.091 ns at the slow corner), and every applicable check
+passed, among them DRC, LVS, equivalence, routing, antennas, IR drop,
+electrical limits, clocks, the gate-level bench, coverage and mutants. The
+project's own checks and the views check passed too.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.043 ns (an SRAM read path); +3.26 ns typical, +3.87 ns fast | final2 sign-off, 53d2883 |
-| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | final2 placement (as place8), 53d2883 |
-| hold, every corner and mode | met | met: 0.054 ns at the fast corner, 0.097 ns typical, 0.143 ns slow, func and shift | final2 sign-off, 53d2883 |
-| fabric clock | 20 ns | met | final2 sign-off, 53d2883 |
-| slew, load and fanout limits | the kit's and the SDC's | not met: one SRAM output, 71.18 fF against 64 fF; no slew or fanout violator | final2 sign-off, 53d2883 |
-| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of all twelve bench runs, on RTL and on the routed netlist | final2 sign-off bench and routed bench |
-| result interval | one set per 16 cycles | 16 cycles | final2 sign-off bench |
-| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist with slow and fast SDF delays (three cases) | final2 sign-off bench, gatesim and routed bench |
-| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | final2 sign-off size |
-| die | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | final2 sign-off goals |
-| utilization | 53% planned | 55.85% routed (cells and SRAMs over the core), within 50% to 56% | final2 own checks |
-| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | final2 |
-| static IR drop | 2% per rail | 0.06% (0.72 mV) at sign-off, fed over all TopMetal1 straps | final2 sign-off |
-| DRC, antennas, routing | clean | 0 violations | final2 sign-off |
-| power | none given | 88.7 mW in the workload run (clock tree 29.8 mW) | final2 sign-off |
-| LVS, equivalence, crossings, gate-level bench | clean | passed | final2 sign-off |
-| scan | eight chains, shift through each | 8 chains (7 of 931 or 932 flops on clk, 103 on hclk) shifted on the routed netlist | final2 own checks |
-| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | final2 sign-off |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | final2 sign-off |
+| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | final4 sign-off, 938b427 |
+| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | final4 placement (as place8 and final2), 3bd7610 |
+| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | final4 sign-off, 938b427 |
+| fabric clock | 20 ns | met | final4 sign-off, 938b427 |
+| slew, load and fanout limits | the kit's and the SDC's | met, no violator | final4 sign-off, 938b427 |
+| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | final4 sign-off bench and routed bench |
+| result interval | one set per 16 cycles | 16 cycles | final4 sign-off bench |
+| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist; with slow and fast SDF delays two cases passed and the gaps case timed out at both corners | final4 sign-off bench, gatesim and routed bench |
+| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | final4 sign-off size |
+| die | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | final4 sign-off goals |
+| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | final4 sign-off and own checks |
+| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | final4 |
+| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | final4 sign-off |
+| DRC, antennas, routing | clean | 0 violations | final4 sign-off |
+| power | none given | 88.7 mW in the workload run (clock tree 29.8 mW) | final4 sign-off |
+| LVS, equivalence, crossings, gate-level bench | clean | passed | final4 sign-off |
+| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | final4 own checks |
+| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | final4 sign-off |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | final4 sign-off |
 
 ## Using the repository
 
@@ -75,7 +88,7 @@ It checks that the generated cases are current and runs the model's tests,
 then runs `signoff` on the bench, mutants and coverage beside the flow, which
 takes the design through placement, and then the early sign-off, the
 floorplan check, the placed-design check and the four-state simulation. It
-takes about 20 minutes on 15 cores (1,293 s in the dry run of 8d93e3a).
+takes about 20 minutes on 15 cores (1,527 s in the dry run of b0aa4f6, beside the routed bench).
 
 `make signoff` builds the whole flow to GDS from a clean `build/`, writes
 the hand-off views (`make views`), runs `signoff` on the design
@@ -84,12 +97,19 @@ runs/signoff.csv) beside the routed netlist's bench (`make routed-bench`,
 runs/routed_bench.rst), then the project's own checks (`make own-checks`),
 the views check (`make check-views`) and the list of cloned registers with
 their routed slack (build/clones.rst), and fails when any of them fails.
-Run `final2` ran it in a clean clone: the flow took 2 h 27 min at 8
-threads (global routing with its timing repair 36 minutes, detailed routing
-36, the ECO stage 42), the views 2 minutes, the sign-off run 55 minutes and
-the routed bench 44 beside it, and the own checks about 10. The flow part ran
-at 53d2883, and the sign-off part after the clone was pulled to b0c591d,
-which changes no flow input (runs/final.rst). Other targets: `make bench`,
+In run `final4` the flow took 2 h 16 min at 8 threads up to the first
+sign-off (global routing with its timing repair 40 minutes, detailed
+routing 38), and the rebuild from the ECO stage 25 minutes for the ECO and
+9 for the final report. The sign-off run took 63 minutes at 8 jobs, its
+DRC check the longest, beside the release run, which took 43 minutes at 6
+jobs without the kit's extra rules, as `signoff` runs a release of this
+size (runs/final.rst). `signoff` refuses
+`--record` and `--release` in one run, so the release run is a second
+command on the same build:
+
+    signoff run signoff/corsica_bpm.toml --release --out build/signoff/release
+
+Other targets: `make bench`,
 `make cases`, `make synth`, `make place`, `make finish`, `make views`,
 `make check-views`, `make routed-bench`, `make doc/routed.png`.
 
@@ -114,24 +134,22 @@ in run clean2's sign-off timing (867a4a7, latency 48 cycles), and the
 configuration staging set with `COMMIT` and the busy bit, for case 5 of the
 second review and the review of its fix (ea32209). The outline is fixed at
 the freeze's 2933.28 x 1466.64 um, derived once for 53% utilization
-(specification, section Floorplan). The routed design of run `final2`
-holds 83,227 cell instances in its netlist and 1.253 mm2 of cell area beside 1.003 mm2 of
-SRAMs in the 4.04 mm2 core.
+(specification, section Floorplan). The routed design of run `final4`
+holds 83,200 placed cells and 1.253 mm2 of cell area
+beside 1.003 mm2 of SRAMs in the 4.04 mm2 core.
 
 ## Open items
 
-- The gain table's read-data pin A_DOUT[9] drives 71.18 fF at the slow
-  corner against its 64 fF limit (64.08 fF typical), in run final2. Its
-  read register stands 230 um east of the pin, and the ECO stage's
-  rerouting lengthened the wire after the ECO had timed and repaired the
-  limits. The fix is a second limits round after the ECO's detailed route,
-  buffering such an SRAM output at its pin, as the first round does; it has
-  not been run. It stands in `signoff/pending`.
-- Setup closed with 0.043 ns to spare at the slow corner, on an SRAM read
-  path of the delay line; the placement reached routing at -0.002 ns, not
-  the 0.12 ns of margin that placement-to-route had cost in clean2. The
-  repair at global route now sees the routed lengths round the table
-  SRAMs (runs/final.rst).
+- Setup closed with 0.091 ns to spare at the slow corner. The placement
+  reached routing at -0.002 ns, not with the 0.12 ns of margin that
+  placement-to-route had cost in clean2. The repair at global route, which
+  sees the routed lengths round the table SRAMs, and the ECO stage made up
+  the difference (runs/final.rst).
+- The flow's routed check cannot rely on OpenSTA's list of load violators,
+  which left out an SRAM output that its own capacitance report showed at
+  64.79 fF against 64 fF (run final3). The check therefore reads the load
+  of every SRAM output and sends those above 95% of the limit to the ECO.
+  Other cells' load limits still come from that list alone.
 - Synthesis maps an unchanged unit differently when other units change:
   the flight unit's consistency path came out 38 cells deep in place7 and
   24 in place8 from the same RTL (runs/place7.rst). Each RTL change can move
@@ -140,13 +158,16 @@ SRAMs in the 4.04 mm2 core.
   cloned 4 registers into 7 copies; against a run without it, placement
   slack moved by less than the run-to-run spread, so no register's fanout
   limits slack at this RTL.
-- Design review rows C5.1 to C5.5 stay partly open: no pulse count or
-  STATUS bit 18 for table writes, no BRIDGE flag for a core reset between
-  staging writes (software reads the staging set back instead), and no
-  bench case for a core reset or hresetn during a `COMMIT`, or for the
-  mp_gate rise stepped across a `COMMIT` transfer (doc/design_review.rst).
+- Design review rows C5.1 to C5.3 stay partly open: there is no pulse
+  count or `STATUS` bit 18 for table writes, and no `BRIDGE` flag for a
+  core reset between staging writes (software reads the staging set back
+  instead). Each needs an RTL change, which release 1.0 does not have
+  (doc/design_review.rst). Rows C5.4 and C5.5 are covered by the bench
+  cases `commit_step` and `commit_hreset`.
 - The routed netlist ran with SDF delays in three cases (commit, tables,
-  gaps) at each corner; the other cases ran without delays, and Icarus
+  gaps) at each corner. In run final4 the gaps case ran into its 40-minute
+  time-out at both corners, beside other load, and failed; it passed in
+  final2 in 32 minutes. The other cases ran without delays, and Icarus
   simulates no timing checks (runs/routed_bench.rst).
 - The Liberty views leave out the 5% on-chip variation derates and cover
   the func mode only (doc/integration.rst).
@@ -155,8 +176,9 @@ SRAMs in the 4.04 mm2 core.
   a reset, which is loaded from a reset register in every cycle); in the
   control draw, bit 3 of the constant `spread_none` in `flight.sv` adds 8 to
   a test that is read only when the mismatch exceeds 32,768.
-- The flow's timer counts antenna diodes as loads and lists one buffer
-  above a fanout of 8 after the ECO; sign-off, which leaves the diodes
-  aside, finds no fanout violator.
+- The flow's timer counts antenna diodes as loads and lists eleven
+  drivers above a fanout of 8 after the ECO, each with eight loads or fewer
+  besides the diodes. The ECO leaves them, and sign-off, which leaves the
+  diodes aside, finds no fanout violator.
 - Hold in the shift mode between clk and hclk has no check
   (`constraints/shift.sdc`), because no chain crosses the clocks.
