@@ -122,7 +122,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
         if {$load > 0.95 * $sram_load_limit} {
             set pin [string map {\\ {}} [$inst getName]]/[[$term getMTerm] getName]
-            utl::info FLW 978 [format "%s drives %.2f fF, within 5%% of its limit" $pin [expr {$load * 1e3}]]
+            utl::info FLW 978 [format "%s drives %.2f fF, above 95%% of its %.0f fF limit" $pin [expr {$load * 1e3}] [expr {$sram_load_limit * 1e3}]]
             lappend violators [list cap $pin]
         }
     }

@@ -55,11 +55,13 @@ latency=$(python3 -c "import sys; sys.path.insert(0, 'model'); import corsica_mo
 
 # runs with delays
 # Icarus simulates 10 to 20 clk cycles a second with delays, so three single
-# cases of 12,000 to 16,500 cycles run with delays at both corners, which keeps
-# the target within 45 minutes on 6 processes. A case may come from a +then
-# list, and it runs alone: the cases after it run at zero delay only.
+# cases of 12,000 to 16,500 cycles run with delays at both corners. A case may
+# come from a +then list, and it runs alone: the cases after it run at zero
+# delay only. The gaps case took 32 minutes on an idle machine (run final2)
+# and ran past 40 beside other work (run final4), so a run with delays stops
+# after 60 minutes; a run that stops so fails.
 read -r -a delay_tests <<< "${ROUTED_DELAY_TESTS:-commit tables gaps}"
-delay_limit=${ROUTED_DELAY_SECONDS:-2400}
+delay_limit=${ROUTED_DELAY_SECONDS:-3600}
 for test in "${delay_tests[@]}"; do
     printf '%s\n' "${plusargs[@]}" | grep -Eq -- "(^| )\+(test=|then=([^ ]*,)?)$test(,| |$)" \
         || fail "no bench run in design.json has the case $test"
