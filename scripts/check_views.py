@@ -64,6 +64,66 @@ def netlist_ports(path):
     return ports
 
 
+CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+
+
+def clock_to_output(path):
+    """(pin, clock) -> the clock-to-output delays at the smallest load, rise and fall"""
+    arcs = {}
+    pin = clock = kind = table = None
+    with open(path) as lib:
+        for line in lib:
+            if match := re.match(r'\s*pin\("([^"]+)"\)\s*\{', line):
+                pin = match.group(1)
+            elif match := re.match(r"\s*timing\(\)\s*\{", line):
+                clock = kind = table = None
+            elif match := re.match(r'\s*related_pin\s*:\s*"([^"]+)"\s*;', line):
+                clock = match.group(1)
+            elif match := re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line):
+                kind = match.group(1)
+            elif match := re.match(r"\s*(cell_rise|cell_fall|\w+)\([^)]*\)\s*\{", line):
+                table = match.group(1)
+            elif kind == "rising_edge" and table in ("cell_rise", "cell_fall") and "values" in line:
+                match = re.match(r'\s*values\("\s*([-0-9.eE+]+)\s*[,"]', line)
+                if not match:
+                    raise ValueError(f"{os.path.basename(path)}: unparsed line {line.strip()!r}")
+                arcs.setdefault((pin, clock), {})[table] = float(match.group(1))
+                table = None
+    return arcs
+
+
+def check_corner_order(views):
+    """Each clock-to-output arc must be slowest at the slow corner and fastest at the fast one.
+
+    With several corners in one session, write_timing_model gives every view
+    the slow corner's clock-to-output, which hides hold misses at the top."""
+    found = {}
+    for corner in CORNERS:
+        path = os.path.join(views, f"{DESIGN}_{corner}.lib")
+        if problem(path):
+            return verdict("liberty_corners", False, problem(path))
+        try:
+            found[corner] = clock_to_output(path)
+        except (OSError, ValueError) as error:
+            return verdict("liberty_corners", False, str(error))
+    slow, typical, fast = (found[corner] for corner in CORNERS)
+    if not slow or set(slow) != set(typical) or set(slow) != set(fast):
+        return verdict("liberty_corners", False, f"clock-to-output arcs differ between corners or are missing "
+                       f"({len(slow)}, {len(typical)}, {len(fast)})")
+    wrong = []
+    for key in sorted(slow):
+        for table in ("cell_rise", "cell_fall"):
+            figures = [found[corner][key].get(table) for corner in CORNERS]
+            if None in figures or not figures[0] > figures[1] > figures[2]:
+                wrong.append(f"{key[0]} from {key[1]} {table} {figures}")
+    if wrong:
+        return verdict("liberty_corners", False, f"{len(wrong)} clock-to-output delays not in the order slow > "
+                       f"typical > fast, first {wrong[0]}")
+    least = {corner: min(min(tables.values()) for tables in found[corner].values()) for corner in CORNERS}
+    verdict("liberty_corners", True, f"{len(slow)} clock-to-output arcs, each slow > typical > fast; least "
+            + ", ".join(f"{least[corner]:.3f} ns {corner.split('_')[0]}" for corner in CORNERS))
+
+
 def check_gds(views):
     path = os.path.join(views, f"{DESIGN}.gds")
     found = problem(path)
@@ -134,6 +194,9 @@ def check_lef(views):
             f"obstructions on {', '.join(sorted(obstructed))}")
 
 
+views = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build/views")
+check_corner_order(views)
+
 try:
     import klayout.db as db
 except ImportError:
@@ -141,6 +204,5 @@ except ImportError:
     verdict("lef", False, "no klayout module in this Python; run it with $PYTHON_EXE")
     sys.exit(1)
 
-views = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build/views")
 check_gds(views)
 check_lef(views)

@@ -33,7 +33,7 @@ done
 # one line per view
 # A line from a session that did not end cleanly counts as a failure.
 failed=0
-views="gds lef netlist netlist_pg sdc_func sdc_shift"
+views="gds lef liberty_corners netlist netlist_pg sdc_func sdc_shift"
 for corner in $corners; do
     views="$views liberty_$corner spef_$corner"
 done
