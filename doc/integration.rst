@@ -254,8 +254,13 @@ Views
 -----
 
 ``make views`` writes the hand-off views of a routed run from its final
-database, and ``make check-views`` loads each of them in the tools. The
-views of run final4 pass that check.
+database, and ``make check-views`` loads each of them in the tools. Each
+Liberty view is written in an OpenROAD session of its own, with only its
+corner's libraries and parasitics loaded, since with several corners in one
+session the fast view takes the slow corner's clock-to-output and would hide
+hold misses at the top. The views check compares the three views and fails
+unless every clock-to-output arc is slowest in the slow view and fastest in
+the fast one. The views of run final4 pass that check.
 
 ===========  =============================================  ========================================
 view         files                                          content
