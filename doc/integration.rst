@@ -5,9 +5,11 @@ Corsica-BPM is placed on the chip as one flat hard macro in IHP SG13G2. It
 takes a single 1.2 V supply from the chip's TopMetal2 grid and two
 asynchronous clocks, ``clk`` for the core and its SRAMs and ``hclk`` for the
 AHB-Lite slave. Ports and registers are given in *Corsica-BPM interface*.
-Figures measured on the layout come from run final4, the run of release 1.0
-(flow of commit 938b427, RTL of commit ea32209), and every table of such
-figures names its run.
+Figures measured on the layout come from run final5, the run of release 1.0
+(``make signoff`` in a clean clone of commit 9dd73be, RTL of commit
+ea32209), and every table of such figures names its run. Its final database
+is byte for byte that of the earlier run final4, and every sign-off figure
+of the two runs is the same.
 
 Outline and pins
 ----------------
@@ -87,13 +89,13 @@ workload run in the table of section Sign-off status.
 =====  ==========  ========  ====================  ==========
 net    worst drop  of 1.2 V  share of the budget   run
 =====  ==========  ========  ====================  ==========
-VDD    0.668 mV    0.056%    2.8%                  final4
-VSS    0.728 mV    0.061%    3.0%                  final4
+VDD    0.668 mV    0.056%    2.8%                  final5
+VSS    0.728 mV    0.061%    3.0%                  final5
 =====  ==========  ========  ====================  ==========
 
 The rest of the budget belongs to the chip, and it must cover the chip's
 grid, TopVia2 and the straps between the chip's vias, which the analysis
-left out. As an estimate from the power of run final4 and TopMetal1's
+left out. As an estimate from the power of run final5 and TopMetal1's
 0.021 ohm per square, a strap carries about 0.8 mA and would drop about 1.4 mV at its
 middle if fed only at its ends. TopMetal2 straps every 100 um bring that
 below 0.01 mV.
@@ -124,10 +126,10 @@ of the routed trees, from the project's physical check
 =====  ======  ==============  ===============  ==============  ==========
 clock  corner  insertion (ns)  setup skew (ns)  hold skew (ns)  run
 =====  ======  ==============  ===============  ==============  ==========
-clk    slow    1.896 to 2.813  1.781            1.053           final4
-clk    fast    0.921 to 1.349  0.918            -0.438          final4
-hclk   slow    0.394 to 0.470  0.649            -0.170          final4
-hclk   fast    0.170 to 0.212  0.626            -0.108          final4
+clk    slow    1.896 to 2.813  1.781            1.053           final5
+clk    fast    0.921 to 1.349  0.918            -0.438          final5
+hclk   slow    0.394 to 0.470  0.649            -0.170          final5
+hclk   fast    0.170 to 0.212  0.626            -0.108          final5
 =====  ======  ==============  ===============  ==============  ==========
 
 Insertion delay is taken from the pin to the clock pins of the flops and
@@ -184,8 +186,8 @@ the budgets as given. The mean arrivals from sign-off are listed below.
 =====  =========  ============  =========  ==========
 clock  slow (ns)  typical (ns)  fast (ns)  run
 =====  =========  ============  =========  ==========
-clk    2.453      1.587         1.110      final4
-hclk   0.435      0.276         0.187      final4
+clk    2.453      1.587         1.110      final5
+hclk   0.435      0.276         0.187      final5
 =====  =========  ============  =========  ==========
 
 ``rst_n`` has no budget at the pin, because it is asynchronous. The block
@@ -205,14 +207,14 @@ eight chains. No chain mixes clocks, so none needs a lockup latch.
 =====  ================================  =====  =====  ======
 chain  ports                             clock  flops  run
 =====  ================================  =====  =====  ======
-0      ``scan_in[0]``, ``scan_out[0]``   clk    932    final4
-1      ``scan_in[1]``, ``scan_out[1]``   clk    932    final4
-2      ``scan_in[2]``, ``scan_out[2]``   clk    931    final4
-3      ``scan_in[3]``, ``scan_out[3]``   clk    931    final4
-4      ``scan_in[4]``, ``scan_out[4]``   clk    931    final4
-5      ``scan_in[5]``, ``scan_out[5]``   clk    931    final4
-6      ``scan_in[6]``, ``scan_out[6]``   clk    932    final4
-7      ``scan_in[7]``, ``scan_out[7]``   hclk   103    final4
+0      ``scan_in[0]``, ``scan_out[0]``   clk    932    final5
+1      ``scan_in[1]``, ``scan_out[1]``   clk    932    final5
+2      ``scan_in[2]``, ``scan_out[2]``   clk    931    final5
+3      ``scan_in[3]``, ``scan_out[3]``   clk    931    final5
+4      ``scan_in[4]``, ``scan_out[4]``   clk    931    final5
+5      ``scan_in[5]``, ``scan_out[5]``   clk    931    final5
+6      ``scan_in[6]``, ``scan_out[6]``   clk    932    final5
+7      ``scan_in[7]``, ``scan_out[7]``   hclk   103    final5
 =====  ================================  =====  =====  ======
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
@@ -260,7 +262,7 @@ corner's libraries and parasitics loaded, since with several corners in one
 session the fast view takes the slow corner's clock-to-output and would hide
 hold misses at the top. The views check compares the three views and fails
 unless every clock-to-output arc is slowest in the slow view and fastest in
-the fast one. The views of run final4 pass that check.
+the fast one. The views of run final5 pass that check.
 
 ===========  =============================================  ========================================
 view         files                                          content
@@ -301,18 +303,16 @@ The kit has no fast SRAM view at -40 C, so the fast corner takes the one at
 Sign-off status
 ---------------
 
-This section records run final4, ``make signoff`` in a clean clone whose
-flow ran at commit 3bd7610 and was rebuilt from the ECO stage at commit
-938b427, whose design, constraints and flow release 1.0 (commit b0aa4f6)
-holds. Sign-off gave SIGNOFF PASS, and the release run on the same build
-(``signoff --release``) gave SIGNOFF PASS too. The project's own checks and
-the views check passed. The bench on the routed netlist did not build in
-that run, because Icarus refused two display lines of the bench. It was run
-again on the same build after the fix in commit b0aa4f6, and one case with
-SDF delays ran into its time-out (open below).
+This section records run final5, ``make signoff SIGNOFF_ARGS=--record``
+in a clean clone of commit 9dd73be, release 1.0. Every step of it passed:
+the flow to GDS, sign-off (SIGNOFF PASS), the bench on the routed netlist,
+the project's own checks, the views check and the list of cloned
+registers. The release run on the same build (``signoff --release``),
+which compares the run's figures with the committed record, gave SIGNOFF
+PASS too.
 
 =============================================  ===============  ========================================
-item                                           limit            run final4
+item                                           limit            run final5
 =============================================  ===============  ========================================
 setup slack, functional, slow corner           0 ns             0.091 ns
 setup slack, functional, typical and fast      0 ns             3.242 ns, 3.871 ns
@@ -324,8 +324,8 @@ slew, load and fanout                          the kit's and    no violation
 static IR drop                                 2%               0.061%
 DRC, routing and antenna violations            0                0
 LVS, equivalence, gate-level bench             clean            passed
-bench on the routed netlist                    every run        16 of 18 passed; gaps with SDF
-                                                                delays timed out at both corners
+bench on the routed netlist                    every run        18 of 18 passed, three cases with
+                                                                SDF delays at both corners
 latency, last sample to energy word            48 cycles        48 cycles
 power, typical corner, workload run            none             88.7 mW, 29.8 mW of it in the
                                                                 clock tree
@@ -340,9 +340,9 @@ metal density, not checked by sign-off         global, 35% on   no fill, 11.7% (
 
 The following are open.
 
-- The gaps case on the routed netlist with SDF delays ran into its
-  40-minute time-out at both corners in run final4, with every result
-  output by then at latency 48.
+- The bench on the routed netlist ran three cases with SDF delays; the
+  others ran without delays. Icarus simulates no timing checks, so setup and
+  hold show there only as wrong data.
 - The block's sign-off did not check metal density, and the block's own
   metal stays below the kit's global minimum on every layer but Metal1. The chip's
   fill must therefore cover the block area, on the merged layout.

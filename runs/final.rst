@@ -264,3 +264,78 @@ Sign-off, the own checks and the views check passed. The lines were fixed
 in b0aa4f6, and the bench was run again on the same build and views at that
 commit: 16 of 18 runs passed, and the gaps case with SDF delays ran into
 its 40-minute time-out at both corners (runs/routed_bench.rst).
+
+final5: the release run from a clean clone
+------------------------------------------
+
+Commit 9dd73be differs from final4's 938b427 in the routed bench's limit
+for a run with SDF delays (60 minutes in place of 40, a9ccd78), the wording
+of the routed check's message FLW-0978, the views check's comparison of
+the three Liberty views (9dd73be), the bench display fix of b0aa4f6 and
+records. ``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of
+9dd73be with an empty ``build/``, and exited 0 after 4 h 20 min. When it
+had ended, ``signoff run signoff/corsica_bpm.toml --release -j 12 --out
+build/signoff/release`` ran on the same build.
+
+The flow repeated final4 result for result. The database hashes that the
+flow prints after each stage equal final4's from synthesis to the clock
+tree (4_1_cts 5b1395860e70), after the detailed route (5_2_route
+919b29c2d570) and after the ECO (5_3_fillcell d98cff87dd81), and the final
+database is byte for byte final4's. The global-route database alone
+differs, by 396 bytes, with every figure of its log the same, and the
+detailed route from it gave final4's database. The
+routed check lists the same nine SRAM outputs above 95% of their limit
+(the message now reads "above 95% of its 64 fF limit"):
+
+::
+
+   [INFO FLW-0978] samples/bank_sram[2].sram/macro/B_DOUT[25] drives 71.91 fF, above 95% of its 64 fF limit
+   [INFO FLW-0955] 5_2_route: setup 0.041 ns, hold 0.002 ns, 6 antenna violations, 1 slew, 9 load, 10 fanout
+
+Stage times at 8 threads, for part of the time beside a CI dry run and a
+bench run on final4's build: global route with its repair 2,865 s,
+detailed route 2,819 s, the ECO 2,012 s, the final report 782 s, 9,938 s
+from synthesis to the final report.
+
+Sign-off of final5
+~~~~~~~~~~~~~~~~~~
+
+``signoff -j 10 --record`` took 67 minutes, DRC with the kit's extra rules
+the longest check (4,023 s), beside the routed netlist's bench at 5
+processes (72 minutes). Its verdict, and that of the release run:
+
+::
+
+   SIGNOFF PASS corsica_bpm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS corsica_bpm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record run wrote its 17 figures to runs/signoff.csv, and they equal
+final4's as committed, so the file did not change. The release run took 32
+minutes at 12 jobs, compared its figures with that record (19 of 19 record
+items passed) and ran DRC without the kit's extra rules, as ``signoff``
+does for a release of over 10,000 cells; the record run's DRC included
+them and found no violation. Every figure of the
+sign-off report equals final4's: setup +0.091 ns slow, +3.242 typical,
++3.871 fast; hold 0.053 ns fast, 0.095 typical, 0.141 slow; no electrical
+violator; DRC 0; LVS; equivalence (203 of 22,755 compare points on 20,000
+random cycles); gate-level bench 24 of 24; IR drop 0.061%; power 88.71 mW;
+coverage 99.7% and 98.8%; mutants 28 of 30 and 19 of 20; 62,341 logic cells
+and 72,563 with buffers and ties; utilization 55.84%.
+
+After it, in the same ``make signoff``:
+
+::
+
+   18 passed, 0 failed
+   routed bench: 4302 s, summary in .../routed_bench/summary.txt
+   scan_shift         460 s  PASS scan_shift: 8 chains, lengths 932, 932, 931, 931, 931, 931, 932, 103, 2796 shift cycles, 460 s
+   four_state           1 s  PASS four_state: every output known in 103 clk cycles, from 16 cycles into the resets, 1 s
+   latency_netlist    276 s  PASS latency_netlist: latency 48 cycles at CORDIC_ITER 12, BENCH PASS on 6_final.v, 276 s
+   physical           110 s  PASS physical: utilization 55.84%
+   no_topmetal2         4 s  PASS no_topmetal2: no shape on layer 134 in 6_final.gds, macros and fill included, 4 s
+   PASS liberty_corners: 163 clock-to-output arcs, each slow > typical > fast; least 0.905 ns slow, 0.570 ns typ, 0.385 ns fast
+   check_views: 50 s, logs in build/views/check
+
+Every other line of the views check passed as in final4. The list of
+cloned registers equals doc/clones.rst. The bench on the routed netlist is
+in runs/routed_bench.rst.

@@ -47,9 +47,11 @@ final3    3bd7610 limits rounds       final      0.037     n/a        0.052     
 final3    same, sign-off, stopped     final      pass      n/a        pass      0         n/a    n/a
 final4    938b427 SRAM loads          final      0.091     n/a        0.053     0         0      n/a
 final4    same, sign-off              final      0.091     0.0        0.053     0         0      55.84%
+final5    9dd73be clean clone         final      0.091     n/a        0.053     0         0      n/a
+final5    same, sign-off              final      0.091     0.0        0.053     0         0      55.84%
 ========  ==========================  =========  ========  =========  ========  ========  =====  ==============
 
-Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, final2, final3, whose sign-off failed one SRAM load, and final4, the release run).
+Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, final2, final3, whose sign-off failed one SRAM load, final4, and final5, the release run from a clean clone).
 
 Sign-off figures are at its slow corner (1.08 V, 125 C, extraction at
 1.12 times the nominal capacitance). The flow's own figures use nominal

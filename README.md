@@ -13,65 +13,55 @@ output interval (down to 16 cycles) at a fixed latency of 48 cycles. A
 reads back the last 512 samples of each macropulse. The block is one flat
 hard macro in IHP SG13G2 with six two-port and two single-port SRAMs.
 
-**Release 1.0** is commit b0aa4f6, signed off by run `final4`:
-`signoff` in `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS, and
-`signoff run signoff/corsica_bpm.toml --release` on the same build gave
-SIGNOFF PASS (runs/final.rst). The design, constraints and flow of b0aa4f6
-are those of 938b427, on which the run's flow and sign-off ran. b0aa4f6
-adds a fix to two display lines of the bench, which Icarus had refused, so
-that `make signoff` itself ended in failure on the routed netlist's bench.
-That bench was run again on the same build at b0aa4f6: 16 of 18 runs
-passed, and the gaps case with SDF delays ran into its 40-minute time-out
-at both corners (runs/routed_bench.rst).
-Later commits add only records, documents, the latency that `design.json`
-claims, corrected from 46 to 48 cycles (sign-off notes that figure and does
-not judge it), and the report lines of the commit cases to the routed
-bench's log parser.
+**Release 1.0** is commit 9dd73be, signed off by run `final5`:
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of 9dd73be passed
+every step (the flow to GDS, `signoff` with SIGNOFF PASS, the routed
+netlist's bench, the own checks, the views check), and `signoff run
+signoff/corsica_bpm.toml --release` on the same build gave SIGNOFF PASS
+(29 passed; runs/final.rst). Later commits add only records and documents.
 
 ![routed layout](doc/routed.png)
 
-The picture is the routed design of run `final4` (RTL of 867a4a7 and
-ea32209, flow of 938b427), from the flow's final report: the six
-delay-line SRAMs in rows along the north and south edges, the gain table in
-the west of the datapath band and the energy table near the east edge, the
-samples entering on the west edge, results leaving on the east edge and the
-AHB-Lite pins on the north edge.
+The picture is the routed design of run `final5` (commit 9dd73be), from
+the flow's final report: the six delay-line SRAMs in rows along the north
+and south edges, the gain table in the west of the datapath band and the
+energy table near the east edge, the samples entering on the west edge,
+results leaving on the east edge and the AHB-Lite pins on the north edge.
 
-Run `final4` began as `make signoff` in a clean clone of 3bd7610. Its flow
-ran to GDS at 8 threads, and its sign-off failed one SRAM output's load
-limit (run `final3`). The clone was then pulled to 938b427, which changes
-only the ECO stage's routed check, and the flow was rebuilt from the ECO
-stage (`do-5_3_fillcell`, then `finish`) before `make signoff
-SIGNOFF_ARGS=--record` ran again on it. The stages before the ECO have the
-same inputs at both commits. Setup and hold are met at every corner and
-mode (setup +0.091 ns at the slow corner), and every applicable check
-passed, among them DRC, LVS, equivalence, routing, antennas, IR drop,
-electrical limits, clocks, the gate-level bench, coverage and mutants. The
-project's own checks and the views check passed too.
+Run `final5` built the flow from a clean `build/` at 8 threads, then ran
+`signoff` at 10 jobs beside the routed netlist's bench at 5 processes.
+Setup and hold are met at every corner and mode (setup +0.091 ns at the
+slow corner), and every applicable check passed, among them DRC, LVS,
+equivalence, routing, antennas, IR drop, electrical limits, clocks, the
+gate-level bench, coverage and mutants. The routed netlist's bench passed
+18 of 18 runs, three cases of them with SDF delays at both corners. Its
+final database is byte for byte that of run `final4` (flow of 938b427),
+which had signed off before with the same figures; in that run the
+routed netlist's bench had not passed (runs/routed_bench.rst).
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | final4 sign-off, 938b427 |
-| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | final4 placement (as place8 and final2), 3bd7610 |
-| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | final4 sign-off, 938b427 |
-| fabric clock | 20 ns | met | final4 sign-off, 938b427 |
-| slew, load and fanout limits | the kit's and the SDC's | met, no violator | final4 sign-off, 938b427 |
-| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | final4 sign-off bench and routed bench |
-| result interval | one set per 16 cycles | 16 cycles | final4 sign-off bench |
-| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist; with slow and fast SDF delays two cases passed and the gaps case timed out at both corners | final4 sign-off bench, gatesim and routed bench |
-| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | final4 sign-off size |
-| die | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | final4 sign-off goals |
-| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | final4 sign-off and own checks |
-| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | final4 |
-| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | final4 sign-off |
-| DRC, antennas, routing | clean | 0 violations | final4 sign-off |
-| power | none given | 88.7 mW in the workload run (clock tree 29.8 mW) | final4 sign-off |
-| LVS, equivalence, crossings, gate-level bench | clean | passed | final4 sign-off |
-| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | final4 own checks |
-| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | final4 sign-off |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | final4 sign-off |
+| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | final5 sign-off, 9dd73be |
+| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | final5 placement (as place8, final2 and final4), 9dd73be |
+| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | final5 sign-off, 9dd73be |
+| fabric clock | 20 ns | met | final5 sign-off, 9dd73be |
+| slew, load and fanout limits | the kit's and the SDC's | met, no violator | final5 sign-off, 9dd73be |
+| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | final5 sign-off bench and routed bench |
+| result interval | one set per 16 cycles | 16 cycles | final5 sign-off bench |
+| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist, three cases of it with slow and fast SDF delays | final5 sign-off bench, gatesim and routed bench |
+| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | final5 sign-off size |
+| die | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | final5 sign-off goals |
+| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | final5 sign-off and own checks |
+| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | final5 |
+| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | final5 sign-off |
+| DRC, antennas, routing | clean | 0 violations | final5 sign-off |
+| power | none given | 88.7 mW in the workload run (clock tree 29.8 mW) | final5 sign-off |
+| LVS, equivalence, crossings, gate-level bench | clean | passed | final5 sign-off |
+| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | final5 own checks |
+| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | final5 sign-off |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | final5 sign-off |
 
 ## Using the repository
 
@@ -88,7 +78,7 @@ It checks that the generated cases are current and runs the model's tests,
 then runs `signoff` on the bench, mutants and coverage beside the flow, which
 takes the design through placement, and then the early sign-off, the
 floorplan check, the placed-design check and the four-state simulation. It
-takes about 20 minutes on 15 cores (1,527 s in the dry run of b0aa4f6, beside the routed bench).
+takes about 20 to 25 minutes on 15 cores (1,519 s in the dry run of 37157d3, beside the global route of run final5).
 
 `make signoff` builds the whole flow to GDS from a clean `build/`, writes
 the hand-off views (`make views`), runs `signoff` on the design
@@ -97,13 +87,14 @@ runs/signoff.csv) beside the routed netlist's bench (`make routed-bench`,
 runs/routed_bench.rst), then the project's own checks (`make own-checks`),
 the views check (`make check-views`) and the list of cloned registers with
 their routed slack (build/clones.rst), and fails when any of them fails.
-In run `final4` the flow took 2 h 16 min at 8 threads up to the first
-sign-off (global routing with its timing repair 40 minutes, detailed
-routing 38), and the rebuild from the ECO stage 25 minutes for the ECO and
-9 for the final report. The sign-off run took 63 minutes at 8 jobs, its
-DRC check the longest, beside the release run, which took 43 minutes at 6
-jobs without the kit's extra rules, as `signoff` runs a release of this
-size (runs/final.rst). `signoff` refuses
+In run `final5` the flow took 2 h 46 min at 8 threads (global routing
+with its timing repair 48 minutes, detailed routing 47, the ECO stage 34,
+the final report 13), beside a CI dry run and a bench run for part of it.
+Sign-off took 67 minutes at 10 jobs, its DRC check the longest, and the
+routed netlist's bench beside it 72 minutes at 5 processes; the own checks
+and the views check took 13 minutes after them. The release run took
+32 minutes at 12 jobs without the kit's extra rules, as `signoff` runs
+a release of this size (runs/final.rst). `signoff` refuses
 `--record` and `--release` in one run, so the release run is a second
 command on the same build:
 
@@ -134,7 +125,7 @@ in run clean2's sign-off timing (867a4a7, latency 48 cycles), and the
 configuration staging set with `COMMIT` and the busy bit, for case 5 of the
 second review and the review of its fix (ea32209). The outline is fixed at
 the freeze's 2933.28 x 1466.64 um, derived once for 53% utilization
-(specification, section Floorplan). The routed design of run `final4`
+(specification, section Floorplan). The routed design of run `final5`
 holds 83,200 placed cells and 1.253 mm2 of cell area
 beside 1.003 mm2 of SRAMs in the 4.04 mm2 core.
 
@@ -165,10 +156,10 @@ beside 1.003 mm2 of SRAMs in the 4.04 mm2 core.
   (doc/design_review.rst). Rows C5.4 and C5.5 are covered by the bench
   cases `commit_step` and `commit_hreset`.
 - The routed netlist ran with SDF delays in three cases (commit, tables,
-  gaps) at each corner. In run final4 the gaps case ran into its 40-minute
-  time-out at both corners, beside other load, and failed; it passed in
-  final2 in 32 minutes. The other cases ran without delays, and Icarus
-  simulates no timing checks (runs/routed_bench.rst).
+  gaps) at each corner; the other cases ran without delays, and Icarus
+  simulates no timing checks (runs/routed_bench.rst). The gaps case took
+  55 minutes at the fast corner in run final5, inside the 60-minute limit
+  of a run with delays, beside sign-off.
 - The Liberty views leave out the 5% on-chip variation derates and cover
   the func mode only (doc/integration.rst).
 - Mutants: two survivors cannot change any output (a bit below the sign of
