@@ -74,7 +74,9 @@ Reset values are those after the reset of the register's own domain.
 offset   name               type  reset    contents
 =======  =================  ====  =======  ==========================================================
 0x0000   ``ID``             RO    const    0x43425001
-0x0004   ``BRIDGE``         RO    1        bit 0: core in reset, as seen on hclk
+0x0004   ``BRIDGE``         RC    3        bit 0: core in reset, as seen on hclk. Bit 1: core reset
+                                           seen since the last read of ``BRIDGE``, cleared by a
+                                           read (release 1.1)
 0x0100   ``WINDOW``         RW    256      bits 9:0, W. Bits 1:0 read 0. The written word, as an
                                            unsigned number, below 32 stores 32 and above 512
                                            stores 512
@@ -89,10 +91,14 @@ offset   name               type  reset    contents
 0x0124   ``TAU0``           RW    0        bits 23:0, signed, turns/m, 18 fraction bits
 0x0128   ``SCALE``          RW    0        bits 23:0, signed, 12 fraction bits
 0x013C   ``COMMIT``         WO    none     a write of any value copies the staging set into the
-                                           active set. Reads 0
+                                           active set. Reads 0. From release 1.1 a write taken
+                                           while ``BRIDGE`` bit 0 or 1 is set ends with ERROR
 0x0140   ``STATUS``         RO    0        bits 9:0 capture count (0 to 512), bit 16 in a pulse,
-                                           bit 17 busy (section Macropulse of the specification)
+                                           bit 17 busy (section Macropulse of the specification),
+                                           bit 18 previous set in use (release 1.1)
 0x0144   ``RESULTS``        RO    0        bits 31:0, result sets given since the core reset
+0x0148   ``PULSES``         RO    0        bits 15:0, pulses started since the core reset, modulo
+                                           65536 (release 1.1)
 0x0180   ``ENERGY``         RO    0        bits 23:0, last res_energy
 0x0184   ``TAU``            RO    0        bits 23:0, last tau, signed
 0x01C0   ``VECTOR0``        RO    0        bits 31:16 amplitude, bits 15:0 phase of vector 0
@@ -126,6 +132,54 @@ whose sample 0 is registered before the ``hclk`` edge that ends the
 ``COMMIT`` address phase runs with the old set, one whose sample 0 is
 registered after the edge that ends its OKAY runs with the new set, and one
 in between runs with either set, always whole.
+
+Pulse count and status (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of ``STATUS`` or ``PULSES`` returns each bit as it is in the cycle
+in which the core side makes the access.
+
+``STATUS`` bit 16 rises at the clock edge that ends the cycle in which a
+pulse's sample 0 is in the input register. It falls at the edge that ends
+the cycle in which the first sample with ``mp_gate`` low is in the input
+register, so it reads 0 from the second cycle after the pulse's last
+sample. With a one-cycle gap between pulses it reads 0 for exactly one
+cycle. Bit 17 falls at the edge that ends the 64th cycle in which bit 16
+reads 0 after a pulse, unless another pulse has started.
+
+``PULSES`` counts pulse starts. It steps by one at the clock edge that ends
+the cycle of a pulse's sample 0, the same edge at which ``STATUS`` bit 16
+rises, so a read in the cycle of sample 0 returns the count before that
+pulse and a read in any later cycle of the pulse includes it. After 65535
+the count wraps to 0. A pulse that is ignored because it was already in
+progress when the core reset ended is not counted.
+
+``STATUS`` bit 18 shows that a pulse which started at or before the last
+commit cycle has not drained. In each cycle after the commit cycle it is
+high exactly when bit 17 would be high if no pulse had started after the
+commit cycle, that is while such a pulse is in progress and for the 64
+cycles after bit 16 falls at its end. A pulse whose sample 0 is in the
+input register in the commit cycle counts as started at the commit, since
+it takes the old set. A pulse that starts after the commit cycle holds bit
+17 high but not bit 18. Every commit applies the rule from its own commit
+cycle, so a commit with no pulse in progress or draining leaves bit 18 low.
+No read can meet the commit cycle, because the bridge makes one access at
+a time. For a pulse whose sample 0 is registered between the ``COMMIT``
+address phase and its OKAY, and which may take either set, bit 18 is high
+exactly when the pulse took the old set.
+
+``BRIDGE`` bit 1 is set at the ``hclk`` edge that ends each cycle in which
+bit 0 is high, and stays set after bit 0 falls. A read of ``BRIDGE`` returns
+both bits as they are in the cycle in which its address phase is taken
+(``hready`` high), and clears bit 1 at the edge that ends that cycle unless
+bit 0 is high in that cycle. A transfer to ``BRIDGE`` that ends with ERROR
+(``hsize`` other than 2) and a write do not clear it. ``hresetn`` sets bit
+1, because the core reset synchronizer is held in reset with ``hresetn``
+and a core reset in that time cannot be seen.
+
+A write to ``COMMIT`` whose address phase is taken while ``BRIDGE`` bit 0
+or bit 1 is set ends with ERROR, two cycles long as for a wrong ``hsize``,
+and is not made. It does not reach the bridge.
 
 Capture
 ~~~~~~~
@@ -168,16 +222,27 @@ capture read and a pulse start                  the read is judged in the cycle 
                                                 with ERROR
 two bus transfers                               the bridge holds one access at a time; a second transfer
                                                 waits in its address phase behind ``hreadyout`` low
+``PULSES`` read and a pulse start               a read in the cycle of sample 0 returns the count before
+                                                the pulse, a read in the next cycle the count with it
+``STATUS`` read and bit 18 rising or falling    the read returns bit 18 as it is in the access cycle
+``BRIDGE`` read and the core reset seen on      the read returns bit 0 as 1 and bit 1 as it was before
+``hclk``                                        that cycle. Bit 1 is set at the end of the cycle and the
+                                                read does not clear it
+``COMMIT`` and a core reset                     a ``COMMIT`` taken while ``BRIDGE`` bit 0 or 1 is set
+                                                ends with ERROR and is not made. One taken before waits
+                                                on the bridge and ends as section Resets gives
 ==============================================  ==========================================================
 
 Resets
 ------
 
 ``rst_n`` alone resets the core. The staging and active configuration sets
-return to the values in the register table, the result buses and ``STATUS``
-go to 0, and the SRAM contents stay, with the capture count at 0. While the
-core is in reset (``BRIDGE`` bit 0 high) every transfer to a core resource
-ends with ERROR and has no effect. A transfer waiting on the bridge when
+return to the values in the register table, the result buses, ``STATUS``
+and ``PULSES`` go to 0, and the SRAM contents stay, with the capture count
+at 0. ``BRIDGE`` bit 1 is set once the core reset reaches ``hclk`` and stays
+set until ``BRIDGE`` is read after bit 0 has fallen. A transfer to a core
+resource that the bridge would start in a cycle in which ``BRIDGE`` bit 0
+is high ends with ERROR and has no effect. A transfer waiting on the bridge when
 the core reset reaches hclk ends with ERROR, unless its ack was seen first,
 in which case it ends with OKAY and, for a read, the data read before the
 reset. A write that ends with ERROR may or may not have been made. ``ID``
@@ -187,7 +252,14 @@ served normally.
 
 ``hresetn`` alone resets the AHB slave and the hclk side of the bridge.
 While it is low ``hreadyout`` is high, ``hresp`` is OKAY and no transfer is
-taken. The core keeps running with both configuration sets. A core access
+taken. ``BRIDGE`` reads 3 in the first two ``hclk`` cycles after
+``hresetn`` rises, because the synchronizer of the core reset has not yet
+shown the core's state, and bit 1 stays set until a read of ``BRIDGE`` in a
+later cycle in which bit 0 is low. A transfer to a core resource taken in
+those two cycles is not judged by bit 0. It waits until the bridge has seen
+the old ack fall, and is then served, or ends with ERROR if bit 0 is high
+at that time. The core keeps running with both configuration sets,
+and ``PULSES`` and ``STATUS`` keep counting. A core access
 already made completes and its ack is dropped, and a ``COMMIT`` that
 ``hresetn`` cuts is made whole or not at all. The first address phase after
 ``hresetn`` rises is taken, and it is served once the bridge has seen the

@@ -71,15 +71,45 @@ The gain and energy tables have no second copy, and a table word is used by
 the first sequencer read after it is written. ``STATUS`` bit 17 (busy) is
 high while a pulse runs and for 64 cycles after ``STATUS`` bit 16 falls,
 by which time the pulse's last result set has left and its last table read
-is made. Tables are written while busy is low, between macropulses. The
-sequencer reads only the gain entries of the beam mode of the interval it
-serves, so the gains of another mode can be written during pulses and
-brought into use by committing that mode.
+is made. Tables are written while busy is low, between macropulses. Because
+``mp_gate`` is asynchronous to the bus, a pulse can still start while the
+writes are made. From release 1.1 the ``PULSES`` register counts pulse
+starts. Before the writes, software reads ``BRIDGE``, then ``PULSES`` and
+``RESULTS``, then ``STATUS``, and starts the writes only when ``STATUS``
+bits 16 and 17 read 0. After the last write has ended with OKAY it reads
+``PULSES`` and then ``BRIDGE``. If the count has changed or ``BRIDGE`` bit 1
+is set, a pulse that started during the writes may have read a mix of old
+and new words. The table already holds the new words, so it is not written
+again, but the result sets given from the first ``RESULTS`` read until
+``STATUS`` bit 17 next reads 0 are discarded. The ``BRIDGE`` reads cover a
+core reset during the writes, which sets ``PULSES`` back to 0.
+
+The sequencer reads only the gain entries of the beam mode of the interval
+it serves, so the gains of another mode can be written during pulses and
+brought into use by committing that mode. The mode that the commit replaced
+may still be read by the last pulses that started at or before the commit
+cycle.
+``STATUS`` bit 18 (release 1.1) is high until the last of them has drained,
+64 cycles after its bit 16 falls, even where a pulse on the new mode
+follows at once. The gains of the old mode are written once bit 18 reads 0.
 
 A core reset sets the staging set to its reset values, so one that falls
 between the staging writes and the commit leaves a mix of written and reset
-values. Software reads the staging set back after the commit and, on any
-difference, writes the set and commits again.
+values. From release 1.1, ``BRIDGE`` bit 1 records a core reset seen on
+``hclk`` and is cleared by a read of ``BRIDGE``, and a ``COMMIT`` taken
+while it is set ends with ERROR and is not made. Software reads ``BRIDGE``
+before the staging writes, which clears bit 1. A core reset after that read
+makes the ``COMMIT`` end with ERROR, so a mixed staging set never reaches
+the active set. On that ERROR software reads ``BRIDGE`` until bit 0 reads
+0, then writes the whole set and commits again. A ``BRIDGE`` read after the
+commit shows a core reset that came later, which returned both sets to
+their reset values. No other code may read ``BRIDGE`` between these reads.
+Because ``hresetn`` sets bit 1, the first ``COMMIT`` after it must follow a
+read of ``BRIDGE``.
+
+*Corsica-BPM interface*, sections Registers, Where requests meet and
+Resets, gives the exact cycles of the three release 1.1 additions and their
+outcome where a read meets the event that changes them.
 
 Averager
 --------
@@ -496,3 +526,11 @@ a failing test, named in its commit. Two followed: the rotation unit in
 eight stages (867a4a7, for the setup miss in clean2's sign-off timing) and
 the configuration staging set with ``COMMIT`` and the busy bit (ea32209,
 for case 5 of the second review and the review of its fix).
+
+Release 1.0 was signed off with this RTL. Release 1.1 adds ``PULSES``,
+``STATUS`` bit 18 and ``BRIDGE`` bit 1 for rows C5.1 to C5.3 of the design
+review, which software could not otherwise detect. It is made as an ECO on
+release 1.0's routed database. Release 1.0's RTL and scripts stay as they
+are, so that make still rebuilds that database, and the RTL, model and
+testbench changes are patches in ``eco/`` that make applies to a copy. The
+README gives how each release is built.
