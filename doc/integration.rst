@@ -256,25 +256,32 @@ Views
 -----
 
 ``make views`` writes the hand-off views of a routed run from its final
-database, and ``make check-views`` loads each of them in the tools. Each
+database, and ``make check-views`` loads each of them in the tools. Every
 Liberty view is written in an OpenROAD session of its own, with only its
 corner's libraries and parasitics loaded, since with several corners in one
 session the fast view takes the slow corner's clock-to-output and would hide
-hold misses at the top. The views check compares the three views and fails
-unless every clock-to-output arc is slowest in the slow view and fastest in
-the fast one. The views of run final5 pass that check.
+hold misses at the top. The sessions run four at a time. The views check
+fails unless every clock-to-output arc is slowest in the slow view and
+fastest in the fast one, for each kind of Liberty view. The plain views of
+run final5 pass that check, and so do the derated and shift views written
+from its database.
 
-===========  =============================================  ========================================
-view         files                                          content
-===========  =============================================  ========================================
-layout       ``corsica_bpm.gds``                            the routed layout as signed off
-abstract     ``corsica_bpm.lef``                            pins, supply straps, obstructions
-netlist      ``corsica_bpm.v``, ``corsica_bpm.pg.v``        the second one with supply pins
-parasitics   ``corsica_bpm_<corner>.spef``                  one extraction at nominal, scaled
-timing       ``corsica_bpm_<corner>.lib``                   functional mode, clocks propagated
-constraints  ``corsica_bpm_func.sdc``,                      copies of the block's constraints
+===========  =================================================  =========================================
+view         files                                              content
+===========  =================================================  =========================================
+layout       ``corsica_bpm.gds``                                the routed layout as signed off
+abstract     ``corsica_bpm.lef``                                pins, supply straps, obstructions
+netlist      ``corsica_bpm.v``, ``corsica_bpm.pg.v``            the second one with supply pins
+parasitics   ``corsica_bpm_<corner>.spef``                      one extraction at nominal, scaled
+timing       ``corsica_bpm_<corner>.lib``                       functional mode, clocks propagated,
+                                                                no derates
+timing       ``corsica_bpm_ocv_<corner>.lib``                   functional mode, clocks propagated,
+                                                                sign-off derates in the arcs
+timing       ``corsica_bpm_shift_ocv_<corner>.lib``             scan shift at 40 ns, clocks propagated,
+                                                                sign-off derates in the arcs
+constraints  ``corsica_bpm_func.sdc``,                          copies of the block's constraints
              ``corsica_bpm_shift.sdc``
-===========  =============================================  ========================================
+===========  =================================================  =========================================
 
 ===================  ================  ===================  =================
 corner               standard cells    SRAMs                wire capacitance
@@ -285,20 +292,86 @@ corner               standard cells    SRAMs                wire capacitance
 ===================  ================  ===================  =================
 
 The kit has no fast SRAM view at -40 C, so the fast corner takes the one at
--55 C. The views leave out the following.
+-55 C. The abstract of a later result can be compared with an earlier one
+by ``scripts/compare_lef.py``, which fails on any difference in size, pin
+names, pin shapes and layers, or obstructions.
+
+Derated timing views
+~~~~~~~~~~~~~~~~~~~~
+
+OpenSTA's ``write_timing_model`` sets the constraints' timing derates aside
+while it writes a view, so the plain views carry none. The derated views
+therefore take the 5% derates from the libraries and parasitics instead.
+Their session reads copies of the corner's cell and SRAM libraries with
+every cell delay table scaled by 1.05 for late paths and by 0.95 for early
+ones, and two copies of the corner's SPEF with the wire resistance scaled
+the same way. Slew and timing check tables are not scaled, as with
+``set_timing_derate -cell_delay -net_delay``. The setup arcs then hold late
+data against an early capture clock, the hold arcs early data against a
+late clock, and the clock-to-output arcs the late path. Flat timing of the
+block with the scaled copies and without derates gave every port's slack
+within 0.011 ns of flat timing with the sign-off derates, at every corner.
+
+A view holds one clock-to-output figure per arc, which the derated views
+take from the late path. For hold on the block's outputs the chip must
+therefore scale those arcs to the early path. It must also keep its own
+derates off the block's arcs, which already contain them.
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -late 1.0 [get_cells <block instance>]
+   set_timing_derate -cell_delay -early 0.9048 [get_cells <block instance>]
+
+The early factor is 0.95 / 1.05. An instance's derates take precedence
+over the chip's global ones. Timing checks are not derated by these
+commands, so the setup and hold arcs stay as written.
+
+The table compares the views with flat timing of the block on the database
+of run final5, with its SPEF, and views written from that database by
+``make views``. Every port's worst setup and hold slack was taken with both
+clocks propagated from the pins, a zero input or output delay on every
+port, no external load and the functional case analysis. ``rst_n`` is
+left out, since the comparison did not carry its exceptions. A positive
+difference means that the view shows more slack than the flat run. The
+derated view was timed with the two commands above.
+
+======  ===============  =================  =================  =================  =================
+corner  derates at the   plain view,        derated view,      derated view,      derated view,
+        ports, flat      inputs             inputs             outputs, setup     outputs, hold
+======  ===============  =================  =================  =================  =================
+slow    0.022 to 0.202   +0.022 to +0.202   -0.011 to +0.006   -0.110 to -0.051   +0.040 to +0.088
+typ     0.014 to 0.127   +0.014 to +0.127   -0.009 to +0.002   -0.071 to -0.034   +0.025 to +0.056
+fast    0.010 to 0.086   +0.010 to +0.086   -0.007 to +0.000   -0.046 to -0.022   +0.018 to +0.037
+======  ===============  =================  =================  =================  =================
+
+All figures are in ns. The first column is the slack that the derates take
+from each port in the flat run. The output arcs are off by the same amount
+in the plain views against a flat run without derates (up to 0.101 ns at
+the slow corner), so that error comes from ``write_timing_model`` and not
+from the derates. It makes the clock-to-output arcs too slow, which is
+pessimistic for setup and optimistic for hold at the chip's registers, and
+the chip's hold margin on the block's outputs must cover it.
+
+The shift views were compared in the same way with flat timing of scan
+shift with the derates, on the scan ports at the slow and fast corners.
+The ``scan_in`` arcs came within 0.005 ns, and the ``scan_out`` arcs showed
+the output error above, at most 0.102 ns for setup and 0.081 ns for hold.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The netlists have no fill or decap cells (``sg13g2_fill_1``,
   ``sg13g2_fill_2``, ``sg13g2_decap_4``, ``sg13g2_decap_8``), which have
   supply pins only. The GDS contains them.
-- The Liberty views model the functional mode only, with ``test_mode`` and
-  ``scan_en`` at 0, so the scan paths and the shift mode are not in them.
-- The Liberty views carry none of the 5% on-chip variation derates, because
-  the timing model is written the same with and without them. The chip's
-  timing must add the derates to the block's arcs, or time the block from
-  its netlist and SPEF.
+- The Liberty views cover the functional mode, with ``test_mode`` and
+  ``scan_en`` at 0, and scan shift, with both at 1. Neither pin has an arc
+  in any view. Capture cycles, with ``scan_en`` at 0 and ``test_mode`` at
+  1, are in no view.
+- The plain Liberty views carry none of the 5% on-chip variation derates.
+  The derated views carry them, and there is no plain shift view.
 - The SDC copies source a script of the sign-off tool for the mean clock
-  arrival, so they load only where that tool is installed. Section Port timing gives
-  their budgets as numbers.
+  arrival, so they load only where that tool is installed. Section Port
+  timing gives their budgets as numbers.
 
 Sign-off status
 ---------------

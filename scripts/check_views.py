@@ -65,50 +65,72 @@ def netlist_ports(path):
 
 
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+# Liberty views by the name between design and corner, and the constraints
+# each was written from
+KINDS = {"": "func", "ocv_": "func", "shift_ocv_": "shift"}
+TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
+# The derated views scale wire delay through wire resistance, which moves the
+# driver's effective load a little, so a ratio may stray from its derate by
+# this much.
+RATIO_TOLERANCE = 0.01
 
 
-def clock_to_output(path):
-    """(pin, clock) -> the clock-to-output delays at the smallest load, rise and fall"""
+def timing_arcs(path):
+    """(pin, related pin, timing type, table) -> the table's first value"""
     arcs = {}
-    pin = clock = kind = table = None
+    pin = related = kind = table = None
     with open(path) as lib:
         for line in lib:
             if match := re.match(r'\s*pin\("([^"]+)"\)\s*\{', line):
                 pin = match.group(1)
-            elif match := re.match(r"\s*timing\(\)\s*\{", line):
-                clock = kind = table = None
+            elif re.match(r"\s*timing\(\)\s*\{", line):
+                related = kind = table = None
             elif match := re.match(r'\s*related_pin\s*:\s*"([^"]+)"\s*;', line):
-                clock = match.group(1)
+                related = match.group(1)
             elif match := re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line):
                 kind = match.group(1)
-            elif match := re.match(r"\s*(cell_rise|cell_fall|\w+)\([^)]*\)\s*\{", line):
+            elif match := re.match(r"\s*(\w+)\([^)]*\)\s*\{", line):
                 table = match.group(1)
-            elif kind == "rising_edge" and table in ("cell_rise", "cell_fall") and "values" in line:
+            elif table in TABLES and "values" in line:
                 match = re.match(r'\s*values\("\s*([-0-9.eE+]+)\s*[,"]', line)
-                if not match:
+                if not match or kind is None:
                     raise ValueError(f"{os.path.basename(path)}: unparsed line {line.strip()!r}")
-                arcs.setdefault((pin, clock), {})[table] = float(match.group(1))
+                arcs[(pin, related, kind, table)] = float(match.group(1))
                 table = None
     return arcs
 
 
-def check_corner_order(views):
+def clock_to_output(arcs):
+    """(pin, clock) -> the clock-to-output delays at the smallest load, rise and fall"""
+    found = {}
+    for (pin, clock, kind, table), value in arcs.items():
+        if kind == "rising_edge" and table in ("cell_rise", "cell_fall"):
+            found.setdefault((pin, clock), {})[table] = value
+    return found
+
+
+def load_view(views, prefix, corner):
+    path = os.path.join(views, f"{DESIGN}_{prefix}{corner}.lib")
+    if problem(path):
+        raise ValueError(problem(path))
+    return timing_arcs(path)
+
+
+def check_corner_order(views, prefix):
     """Each clock-to-output arc must be slowest at the slow corner and fastest at the fast one.
 
     With several corners in one session, write_timing_model gives every view
     the slow corner's clock-to-output, which hides hold misses at the top."""
+    name = f"liberty_{prefix}corners"
     found = {}
     for corner in CORNERS:
-        path = os.path.join(views, f"{DESIGN}_{corner}.lib")
-        if problem(path):
-            return verdict("liberty_corners", False, problem(path))
         try:
-            found[corner] = clock_to_output(path)
+            found[corner] = clock_to_output(load_view(views, prefix, corner))
         except (OSError, ValueError) as error:
-            return verdict("liberty_corners", False, str(error))
+            return verdict(name, False, str(error))
     slow, typical, fast = (found[corner] for corner in CORNERS)
     if not slow or set(slow) != set(typical) or set(slow) != set(fast):
-        return verdict("liberty_corners", False, f"clock-to-output arcs differ between corners or are missing "
+        return verdict(name, False, f"clock-to-output arcs differ between corners or are missing "
                        f"({len(slow)}, {len(typical)}, {len(fast)})")
     wrong = []
     for key in sorted(slow):
@@ -117,11 +139,87 @@ def check_corner_order(views):
             if None in figures or not figures[0] > figures[1] > figures[2]:
                 wrong.append(f"{key[0]} from {key[1]} {table} {figures}")
     if wrong:
-        return verdict("liberty_corners", False, f"{len(wrong)} clock-to-output delays not in the order slow > "
+        return verdict(name, False, f"{len(wrong)} clock-to-output delays not in the order slow > "
                        f"typical > fast, first {wrong[0]}")
     least = {corner: min(min(tables.values()) for tables in found[corner].values()) for corner in CORNERS}
-    verdict("liberty_corners", True, f"{len(slow)} clock-to-output arcs, each slow > typical > fast; least "
+    verdict(name, True, f"{len(slow)} clock-to-output arcs, each slow > typical > fast; least "
             + ", ".join(f"{least[corner]:.3f} ns {corner.split('_')[0]}" for corner in CORNERS))
+
+
+def derates(views, mode):
+    """{(delay type, side): factor} from the view's copy of the constraints"""
+    path = os.path.join(views, f"{DESIGN}_{mode}.sdc")
+    if problem(path):
+        raise ValueError(problem(path))
+    found = {}
+    with open(path) as sdc:
+        for line in sdc:
+            words = line.split(";")[0].split()
+            if words[:1] != ["set_timing_derate"]:
+                continue
+            sides = [word[1:] for word in words if word in ("-early", "-late")]
+            types = [word[1:] for word in words if word in ("-cell_delay", "-net_delay")]
+            numbers = [word for word in words[1:] if re.fullmatch(r"[0-9.]+", word)]
+            if len(words) != 4 or len(sides) != 1 or len(types) != 1 or len(numbers) != 1:
+                raise ValueError(f"{os.path.basename(path)}: unparsed derate {line.strip()!r}")
+            found[(types[0], sides[0])] = float(numbers[0])
+    wanted = {(kind, side) for kind in ("cell_delay", "net_delay") for side in ("early", "late")}
+    if set(found) != wanted:
+        raise ValueError(f"{os.path.basename(path)}: derates {sorted(found)}, not every one of {sorted(wanted)}")
+    return found
+
+
+def check_derated(views, prefix, corner):
+    """The derated view against the plain functional view of its corner.
+
+    Clock-to-output and the longest clock tree path must grow by the late
+    derate and the shortest clock tree path shrink by the early one. A
+    setup or hold arc adds the derates' share of data and clock paths, so
+    each one must grow. The shift view is compared on clock-to-output and
+    clock tree only, since its checks follow other constraints."""
+    name = f"derate_{prefix}{corner}"
+    try:
+        factors = derates(views, KINDS[prefix])
+        plain = load_view(views, "", corner)
+        derated = load_view(views, prefix, corner)
+    except (OSError, ValueError) as error:
+        return verdict(name, False, str(error))
+    windows = {}
+    for side, kinds in (("late", ("rising_edge", "max_clock_tree_path")), ("early", ("min_clock_tree_path",))):
+        low = min(factors[("cell_delay", side)], factors[("net_delay", side)]) - RATIO_TOLERANCE
+        high = max(factors[("cell_delay", side)], factors[("net_delay", side)]) + RATIO_TOLERANCE
+        windows.update({kind: (low, high) for kind in kinds})
+    checks = ("setup_rising", "hold_rising") if KINDS[prefix] == "func" else ()
+    if KINDS[prefix] == "func" and set(plain) != set(derated):
+        return verdict(name, False, f"arcs differ from the plain view: {sorted(set(plain) ^ set(derated), key=str)[:3]}")
+    wrong = []
+    ratios = {}
+    growth = {}
+    compared = 0
+    for key in sorted(set(plain) & set(derated), key=str):
+        kind = key[2]
+        before, after = plain[key], derated[key]
+        if kind in windows:
+            ratio = after / before if before else float("inf")
+            ratios.setdefault(kind, []).append(ratio)
+            low, high = windows[kind]
+            if not low <= ratio <= high:
+                wrong.append(f"{key[0]} {kind} {key[3]} {before} to {after}, x{ratio:.4f}")
+        elif kind in checks:
+            growth.setdefault(kind, []).append(after - before)
+            if not after > before:
+                wrong.append(f"{key[0]} {kind} {key[3]} {before} to {after}")
+        else:
+            continue
+        compared += 1
+    missing = [kind for kind in list(windows) + list(checks) if kind not in ratios and kind not in growth]
+    if missing:
+        return verdict(name, False, f"no {', '.join(missing)} arcs to compare with the plain view")
+    if wrong:
+        return verdict(name, False, f"{len(wrong)} of {compared} tables not derated, first {wrong[0]}")
+    summary = [f"{kind} x{min(values):.4f} to x{max(values):.4f}" for kind, values in ratios.items()]
+    summary += [f"{kind} +{min(values):.3f} to +{max(values):.3f} ns" for kind, values in growth.items()]
+    verdict(name, True, f"{compared} tables against the plain view: " + ", ".join(summary))
 
 
 def check_gds(views):
@@ -195,7 +293,11 @@ def check_lef(views):
 
 
 views = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build/views")
-check_corner_order(views)
+for prefix in KINDS:
+    check_corner_order(views, prefix)
+for prefix in ("ocv_", "shift_ocv_"):
+    for corner in CORNERS:
+        check_derated(views, prefix, corner)
 
 try:
     import klayout.db as db

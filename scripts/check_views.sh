@@ -33,9 +33,10 @@ done
 # one line per view
 # A line from a session that did not end cleanly counts as a failure.
 failed=0
-views="gds lef liberty_corners netlist netlist_pg sdc_func sdc_shift"
+views="gds lef liberty_corners liberty_ocv_corners liberty_shift_ocv_corners netlist netlist_pg sdc_func sdc_shift"
 for corner in $corners; do
-    views="$views liberty_$corner spef_$corner"
+    views="$views liberty_$corner liberty_ocv_$corner liberty_shift_ocv_$corner"
+    views="$views derate_ocv_$corner derate_shift_ocv_$corner spef_$corner"
 done
 for view in $views; do
     line=""

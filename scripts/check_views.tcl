@@ -46,47 +46,65 @@ proc has_clocks {} {
 
 switch $part {
     liberty {
-        # block views: arcs against each clock
-        foreach corner $corners {
-            set name liberty_$corner
-            set lib $views/${design}_$corner.lib
-            if {[set found [problem $lib]] ne ""} {
-                verdict $name 0 $found
-                continue
-            }
-            if {[catch {read_liberty $lib} message]} {
-                verdict $name 0 "read_liberty: $message"
-                continue
-            }
-            set library [sta::find_liberty ${design}_$corner]
-            set cell [expr {$library eq "NULL" ? "NULL" : [$library find_liberty_cell $design]}]
-            if {$cell eq "NULL"} {
-                verdict $name 0 "no cell $design in library ${design}_$corner"
-                continue
-            }
-            set count {}
-            foreach arcs [$cell timing_arc_sets] {
-                if {[$arcs from] ne "NULL"} {
-                    dict incr count "[get_name [$arcs from]] [$arcs role]"
+        # block views: arcs against each clock, and in the shift view the
+        # scan ports of every chain against its clock (chain 7 runs on hclk)
+        set chains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 hclk}
+        foreach prefix {"" ocv_ shift_ocv_} {
+            foreach corner $corners {
+                set name liberty_$prefix$corner
+                set library ${design}_$prefix$corner
+                set lib $views/$library.lib
+                if {[set found [problem $lib]] ne ""} {
+                    verdict $name 0 $found
+                    continue
                 }
-            }
-            set summary {}
-            set missing {}
-            foreach clock {clk hclk} {
-                set figures {}
-                foreach {role label} {setup setup hold hold "Reg Clk to Q" clock-to-output} {
-                    set arcs [expr {[dict exists $count "$clock $role"] ? [dict get $count "$clock $role"] : 0}]
-                    if {!$arcs} {
-                        lappend missing "$label on $clock"
+                if {[catch {read_liberty $lib} message]} {
+                    verdict $name 0 "read_liberty: $message"
+                    continue
+                }
+                set found [sta::find_liberty $library]
+                set cell [expr {$found eq "NULL" ? "NULL" : [$found find_liberty_cell $design]}]
+                if {$cell eq "NULL"} {
+                    verdict $name 0 "no cell $design in library $library"
+                    continue
+                }
+                set count {}
+                set arcs_of {}
+                foreach arcs [$cell timing_arc_sets] {
+                    if {[$arcs from] ne "NULL"} {
+                        dict incr count "[get_name [$arcs from]] [$arcs role]"
+                        dict set arcs_of "[get_name [$arcs from]] [get_name [$arcs to]] [$arcs role]" 1
                     }
-                    lappend figures "$arcs $label"
                 }
-                lappend summary "$clock [join $figures {, }]"
-            }
-            if {[llength $missing]} {
-                verdict $name 0 "no arcs: [join $missing {, }]"
-            } else {
-                verdict $name 1 [join $summary {; }]
+                set summary {}
+                set missing {}
+                foreach clock {clk hclk} {
+                    set figures {}
+                    foreach {role label} {setup setup hold hold "Reg Clk to Q" clock-to-output} {
+                        set arcs [expr {[dict exists $count "$clock $role"] ? [dict get $count "$clock $role"] : 0}]
+                        if {!$arcs} {
+                            lappend missing "$label on $clock"
+                        }
+                        lappend figures "$arcs $label"
+                    }
+                    lappend summary "$clock [join $figures {, }]"
+                }
+                if {$prefix eq "shift_ocv_"} {
+                    dict for {chain clock} $chains {
+                        foreach {from to role label} [list $clock scan_in\[$chain\] setup setup \
+                            $clock scan_in\[$chain\] hold hold $clock scan_out\[$chain\] "Reg Clk to Q" clock-to-output] {
+                            if {![dict exists $arcs_of "$from $to $role"]} {
+                                lappend missing "$label of $to on $from"
+                            }
+                        }
+                    }
+                    lappend summary "every scan_in and scan_out on its chain's clock"
+                }
+                if {[llength $missing]} {
+                    verdict $name 0 "no arcs: [join [lrange $missing 0 4] {, }][expr {[llength $missing] > 5 ? " and [expr {[llength $missing] - 5}] more" : ""}]"
+                } else {
+                    verdict $name 1 [join $summary {; }]
+                }
             }
         }
     }

@@ -25,23 +25,53 @@ step_done copies
 
 # constraints for the Liberty views
 # write_timing_model counts the clock port's driving cell into every arc, so
-# the views are written from a copy of the functional constraints without
-# set_driving_cell.
-set file [open $root/constraints/func.sdc]
-set kept {}
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
-        if {[string match {*\\} $line]} {
-            error "func.sdc: set_driving_cell continues on the next line, which this copy cannot drop"
+# the views are written from copies of the constraints without
+# set_driving_cell. The derates are left out too and returned, since the
+# derated views take them from scaled libraries and parasitics instead.
+proc model_constraints {source target} {
+    set file [open $source]
+    set lines [split [read $file] \n]
+    close $file
+    set kept {}
+    set derates {}
+    foreach line $lines {
+        set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
+        if {$command ni {set_driving_cell set_timing_derate}} {
+            lappend kept $line
+            continue
         }
-        continue
+        if {[string match {*\\} $line]} {
+            error "[file tail $source]: $command continues on the next line, which the model copy cannot drop"
+        }
+        if {$command eq "set_timing_derate"} {
+            set words [lrange [regexp -all -inline {\S+} [lindex [split $line \;] 0]] 1 end]
+            set side [lsearch -all -inline -regexp $words {^-(early|late)$}]
+            set type [lsearch -all -inline -regexp $words {^-(cell_delay|net_delay)$}]
+            set factor [lsearch -all -inline -regexp $words {^[0-9.]+$}]
+            if {[llength $words] != 3 || [llength $side] != 1 || [llength $type] != 1 || [llength $factor] != 1} {
+                error "[file tail $source]: the derated views carry only global early and late cell and net delay derates, not '[string trim $line]'"
+            }
+            dict set derates [string range $type 1 end] [string range $side 1 end] $factor
+        }
     }
-    lappend kept $line
+    foreach type {cell_delay net_delay} {
+        foreach side {early late} {
+            if {![dict exists $derates $type $side]} {
+                error "[file tail $source]: no -$side -$type derate"
+            }
+        }
+    }
+    set file [open $target w]
+    puts -nonewline $file [join $kept \n]
+    close $file
+    return $derates
 }
-close $file
-set file [open $out/func_model.sdc w]
-puts -nonewline $file [join $kept \n]
-close $file
+set derates [dict create \
+    func_ocv [model_constraints $root/constraints/func.sdc $out/func_model.sdc] \
+    shift_ocv [model_constraints $root/constraints/shift.sdc $out/shift_model.sdc]]
+dict for {kind factors} $derates {
+    puts "views: $kind derates $factors"
+}
 
 read_db $results/6_final.odb
 set block [ord::get_db_block]
@@ -152,21 +182,58 @@ foreach {corner factor} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
 }
 step_done scaled_spef
 
-# Liberty views, one session per corner
+# Liberty views, one session per kind and corner
 # With several corners in one session, write_timing_model gives every view
-# the slow corner's clock-to-output.
-set sessions {}
-foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
-    set ::env(VIEWS_CORNER) $corner
-    set log $out/liberty_$corner.log
-    dict set sessions $corner [open "|openroad -no_init -no_splash -exit -threads 1 $root/scripts/views_liberty.tcl >& $log" w]
-}
-set failed {}
-dict for {corner session} $sessions {
-    if {[catch {close $session}]} {
-        lappend failed $corner
+# the slow corner's clock-to-output. The sessions run as many at a time as
+# this session has threads.
+set queue {}
+foreach kind {func func_ocv shift_ocv} {
+    foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
+        lappend queue [list $kind $corner]
     }
-    set file [open $out/liberty_$corner.log]
+}
+set running 0
+set failed {}
+set logs {}
+
+proc start_session {} {
+    global queue running root out derates logs
+    lassign [lindex $queue 0] kind corner
+    set queue [lrange $queue 1 end]
+    set ::env(VIEWS_KIND) $kind
+    set ::env(VIEWS_CORNER) $corner
+    set ::env(VIEWS_DERATES) [expr {[dict exists $derates $kind] ? [dict get $derates $kind] : ""}]
+    set log $out/liberty_${kind}_$corner.log
+    lappend logs $log
+    set session [open "|openroad -no_init -no_splash -exit -threads 1 $root/scripts/views_liberty.tcl 2>@1" r]
+    fconfigure $session -blocking 0
+    fileevent $session readable [list session_output $session [open $log w] $kind $corner]
+    incr running
+}
+
+proc session_output {session log kind corner} {
+    global failed running
+    puts -nonewline $log [read $session]
+    if {![eof $session]} {
+        return
+    }
+    close $log
+    fconfigure $session -blocking 1
+    if {[catch {close $session}]} {
+        lappend failed "$kind $corner"
+    }
+    incr running -1
+}
+
+set sessions [expr {max(1, [sta::thread_count])}]
+while {[llength $queue] || $running} {
+    while {[llength $queue] && $running < $sessions} {
+        start_session
+    }
+    vwait running
+}
+foreach log $logs {
+    set file [open $log]
     foreach line [split [read $file] \n] {
         if {[string match "views *" $line]} {
             puts $line
@@ -176,6 +243,6 @@ dict for {corner session} $sessions {
 }
 step_done liberty
 if {[llength $failed]} {
-    error "Liberty views failed at $failed, see $out/liberty_<corner>.log"
+    error "Liberty views failed: [join $failed {, }], see $out/liberty_<kind>_<corner>.log"
 }
 puts [format "views: %-16s %7.1f s" total [expr {([clock milliseconds] - $begun) / 1000.0}]]
