@@ -5,7 +5,7 @@ signoff = signoff run signoff/corsica_bpm.toml
 results = build/flow/results/ihp-sg13g2/corsica_bpm/base
 reports = build/flow/reports/ihp-sg13g2/corsica_bpm/base
 
-.PHONY: cases check-cases model-test bench function synth floorplan place early check-floorplan check-placed four-state ci ci-function ci-layout own-checks finish signoff
+.PHONY: cases check-cases model-test bench function synth floorplan place early check-floorplan check-placed four-state ci ci-function ci-layout own-checks finish signoff signoff-1.0 signoff-1.1
 
 # reference model and its cases
 cases:
@@ -51,10 +51,12 @@ four-state:
 
 # continuous integration: everything up to the placed design, the function
 # checks beside the flow
-ci: check-cases model-test
+ci: check-cases model-test eco-check-cases eco-model-test
 	$(MAKE) -j 2 ci-function ci-layout
 
+# release 1.0's function checks, then release 1.1's
 ci-function: function
+	$(MAKE) eco-function
 
 ci-layout: early check-floorplan check-placed four-state
 
@@ -77,7 +79,15 @@ SIGNOFF_JOBS ?= 10
 # The hand-off views come first, and the routed netlist's bench runs on their
 # SPEF beside the sign-off run, which takes the other cores.
 ROUTED_JOBS ?= 5
-signoff: finish
+# Release 1.0 and release 1.1 are signed off one after the other. Each part
+# can also be made alone: signoff-1.1 takes release 1.0's routed database
+# from build/ as signoff-1.0 or an earlier make left it.
+signoff:
+	status=0; $(MAKE) signoff-1.0 || status=1; \
+	$(MAKE) signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: finish
 	status=0; $(MAKE) views || status=1; \
 	ROUTED_SPEF_DIR=build/views ROUTED_BENCH_JOBS=$(ROUTED_JOBS) scripts/routed_bench.sh > build/routed_bench.log 2>&1 & bench=$$!; \
 	$(signoff) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/corsica_bpm || status=1; \
@@ -102,9 +112,70 @@ views:
 check-views:
 	VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) scripts/check_views.sh
 
+# abstract of a result against an earlier one's
+LEF_BEFORE ?= build/views/corsica_bpm.lef
+.PHONY: compare-lef
+compare-lef:
+	python3 scripts/compare_lef.py $(LEF_BEFORE) $(VIEWS_DIR)/corsica_bpm.lef
+
 # the routed netlist's bench, zero-delay and with SDF delays at both corners,
 # on the SPEF that sign-off writes
 .PHONY: routed-bench
 
 routed-bench:
 	scripts/routed_bench.sh
+
+# release 1.1: a functional ECO on release 1.0's routed database
+# Release 1.0's RTL, bench, model and cases stay as they are, so that the
+# targets above rebuild it. The changes of release 1.1 are patches that are
+# applied to a copy in build/eco/src.
+eco_source = build/eco/src
+eco_results = build/flow/results/ihp-sg13g2/corsica_bpm/eco
+eco_signoff = signoff run signoff/corsica_bpm_eco.toml
+.PHONY: eco-source eco-check-cases eco-model-test eco-bench eco-function
+
+# Files whose content is unchanged keep their dates, so that the ECO's
+# synthesis and later stages are not made again for nothing.
+eco-source:
+	rm -rf build/eco/patched
+	mkdir -p build/eco/patched $(eco_source)
+	cp -r rtl tb model tests build/eco/patched/
+	patch -p1 -s -d build/eco/patched < eco/rtl.patch
+	patch -p1 -s -d build/eco/patched < eco/bench.patch
+	rsync -rc --delete build/eco/patched/ $(eco_source)/
+
+# the patched cases are those that the patched model writes
+eco-check-cases: eco-source
+	rm -rf build/eco/cases
+	mkdir -p build/eco/cases
+	cp -r $(eco_source)/model $(eco_source)/tests build/eco/cases/
+	python3 build/eco/cases/model/gen_cases.py
+	diff -r --brief $(eco_source)/tests/cases build/eco/cases/tests/cases
+
+eco-model-test: eco-source
+	cd $(eco_source) && python3 -m pytest -q -p no:cacheprovider model
+
+eco-bench: eco-source
+	$(eco_signoff) --only lock,design,bench --out build/signoff/eco_bench
+
+eco-function: eco-source
+	$(eco_signoff) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/eco_function
+
+include eco/eco.mk
+
+# sign-off of release 1.1: the ECO's views, the routed netlist's bench with
+# the new cases, the command, the own checks and the views check, and the
+# abstract compared with release 1.0's
+eco_views = build/eco/views
+signoff-1.1: eco-source eco-finish
+	status=0; $(MAKE) views VIEWS_RESULTS=$(eco_results) VIEWS_DIR=$(eco_views) || status=1; \
+	DESIGN_JSON=eco/design.json ROUTED_NETLIST_DIR=$(eco_results) ROUTED_SPEF_DIR=$(eco_views) \
+		ROUTED_BENCH_DIR=build/eco/routed_bench ROUTED_BENCH_JOBS=$(ROUTED_JOBS) \
+		scripts/routed_bench.sh > build/eco/routed_bench.log 2>&1 & bench=$$!; \
+	$(eco_signoff) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/corsica_bpm_eco || status=1; \
+	wait $$bench || status=1; \
+	tail -n 30 build/eco/routed_bench.log; \
+	DESIGN_JSON=eco/design.json CHECKS_DIR=build/eco/checks scripts/own_checks.sh $(eco_results) || status=1; \
+	$(MAKE) check-views VIEWS_DIR=$(eco_views) || status=1; \
+	python3 scripts/compare_lef.py build/views/corsica_bpm.lef $(eco_views)/corsica_bpm.lef || status=1; \
+	exit $$status

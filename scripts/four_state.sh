@@ -1,6 +1,6 @@
 #!/bin/bash
 root=$(cd "$(dirname "$0")/.." && pwd)
-design=${1:-$root/design.json}
+design=${1:-$root/${DESIGN_JSON:-design.json}}
 work=${CHECKS_DIR:-$root/build/checks}/four_state
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 start=$SECONDS

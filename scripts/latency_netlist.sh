@@ -16,8 +16,8 @@ cd "$root" || exit 1
 
 # bench files, the workload's plusargs and the first clock's period from design.json
 settings=$(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, os
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 bench = design["bench"]
 workload = [entry for entry in bench["plusargs"] if "+test=workload" in entry.split()]
 print(" ".join(bench["files"]))

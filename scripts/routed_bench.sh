@@ -31,16 +31,16 @@ cd "$root" || exit 1
 
 # bench and clocks from design.json
 settings=$(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, os
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 bench = design["bench"]
 clocks = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
-print(design["top"], bench["top"], clocks["clk"], clocks["hclk"])
+print(design["top"], bench["top"], clocks["clk"], clocks["hclk"], bench["data"][0], os.path.dirname(design["model"]))
 print(" ".join(bench["files"]))
 print(" ".join(design["macros"]))
 for entry in bench["plusargs"]:
     print(entry)') || fail "cannot read design.json"
-read -r top bench_top clk_period hclk_period <<< "$(sed -n 1p <<< "$settings")"
+read -r top bench_top clk_period hclk_period cases model <<< "$(sed -n 1p <<< "$settings")"
 read -r -a bench <<< "$(sed -n 2p <<< "$settings")"
 read -r -a macros <<< "$(sed -n 3p <<< "$settings")"
 mapfile -t plusargs < <(sed -n '4,$p' <<< "$settings")
@@ -48,9 +48,9 @@ mapfile -t plusargs < <(sed -n '4,$p' <<< "$settings")
 [ "$bench_top" = corsica_bpm_tb ] || fail "scripts/routed_bench.sv wraps corsica_bpm_tb, design.json names $bench_top"
 
 # latency from the model at the CORDIC_ITER of the cases
-iterations=$(grep -v '^//' tests/cases/workload.info.hex | sed -n 4p)
-[ -n "$iterations" ] || fail "no CORDIC_ITER in tests/cases/workload.info.hex"
-latency=$(python3 -c "import sys; sys.path.insert(0, 'model'); import corsica_model; print(corsica_model.latency($((16#$iterations))))") \
+iterations=$(grep -v '^//' "$cases/workload.info.hex" | sed -n 4p)
+[ -n "$iterations" ] || fail "no CORDIC_ITER in $cases/workload.info.hex"
+latency=$(python3 -c "import sys; sys.path.insert(0, '$model'); import corsica_model; print(corsica_model.latency($((16#$iterations))))") \
     || fail "the model gives no latency"
 
 # runs with delays

@@ -263,7 +263,7 @@ def main():
     models = os.path.join(work, "cells.v")
     subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "cell_models.py"), models],
                    check=True, stdout=subprocess.DEVNULL)
-    with open(os.path.join(ROOT, "design.json")) as file:
+    with open(os.path.join(ROOT, os.environ.get("DESIGN_JSON", "design.json"))) as file:
         macros = json.load(file)["macros"]
     sram = [f"{SRAM_VERILOG}/{macro}.v" for macro in macros]
     sram += [f"{SRAM_VERILOG}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
