@@ -17,6 +17,12 @@ that review, with the fix that the specification now states or, where the
 review's fix was not taken, what stays open. Their cycle counts were
 measured in a simulation of the RTL before the change.
 
+Release 1.1 closes rows C5.1 to C5.3 with ``PULSES``, ``STATUS`` bit 18 and
+``BRIDGE`` bit 1. The change of the specification was reviewed in the same
+way before its RTL was written, and rows E1 to E10 are the faults found,
+each with the fix that the specification now states. The release 1.1
+benches and model tests named here are those of the patches in ``eco/``.
+
 Bench runs are named by their plusargs, as ``signoff`` names them, and model
 tests by their pytest name. A fix or test marked open was not made.
 
@@ -91,28 +97,28 @@ values, and software cannot                 sample 0 takes its working copy from
 prevent it                                  active set only
 C5.1. STATUS bit 16 falls 2       serious   STATUS bit 17 (busy) stays high for 64    bench ``test=commit`` (busy in and
 cycles after a pulse's last                 cycles after bit 16 falls, past the       after a pulse), ``test=capture``;
-sample, but at I = 16 the last              pulse's last result set and table read,   the mix of table words is not tested
-three intervals read the energy             and tables are written while it reads 0.
-table 7, 23 and 39 cycles after             The pulse count was not added, so a
-it. A write made through the                pulse that starts during table writes
-bridge 14 cycles after a read of            can still meet a mix of words (open)
+sample, but at I = 16 the last              pulse's last result set and table read,   release 1.1: bench
+three intervals read the energy             and tables are written while it reads 0.  ``test=tables,then=...,table_guard``
+table 7, 23 and 39 cycles after             Release 1.1 adds ``PULSES``, a count of   and ``test=energy_edges,then=``
+it. A write made through the                pulse starts, which software reads        ``count_wrap``; ``test_pulse_count``,
+bridge 14 cycles after a read of            before and after the writes               ``test_count_wrap``
 bit 16 as 0 changes the energy
 of the last two
-C5.2. Gains of the running mode   serious   gains of a mode that the running pulses   none (open)
-written during a pulse are used             do not use are written and brought in by
-from whichever interval reads               a commit of that mode, and busy shows
-after each write, which mixes               when the last pulse has drained. Bit 18
-them as registers were mixed in             was not added (open)
-row C5. Writing another mode and
+C5.2. Gains of the running mode   serious   gains of a mode that the running pulses   release 1.1: bench
+written during a pulse are used             do not use are written and brought in by  ``test=commit,then=...,drain,``
+from whichever interval reads               a commit of that mode. Release 1.1 adds   ``drain_steps`` and the bit 18 check
+after each write, which mixes               STATUS bit 18, high until the last pulse  of ``commit_step``;
+them as registers were mixed in             that started at or before the commit has  ``test_previous_set``,
+row C5. Writing another mode and            drained                                   ``test_drain_case``
 committing it avoids that, but
 nothing shows when the last
 pulse on the old mode has
 drained, and the next pulse can
 start 2 cycles after it ends
-C5.3. rst_n is low for 16 cycles  serious   software reads the staging set back       none (open)
-after WINDOW, INTERVAL and MODE             after COMMIT and, on any difference,
-are written, with no transfer in            writes the set and commits again. BRIDGE
-flight. The other writes and                bit 1 was not added
+C5.3. rst_n is low for 16 cycles  serious   release 1.1 adds BRIDGE bit 1, set by a   release 1.1: bench
+after WINDOW, INTERVAL and MODE             core reset seen on hclk and cleared by a  ``test=registers,then=reset_staging,``
+are written, with no transfer in            read of BRIDGE, and a COMMIT taken while  ``commit_refusal``,
+flight. The other writes and                it is set ends with ERROR (row E4)        ``test=reset_both,then=reset_flags``
 COMMIT end OKAY, and the active
 set holds W = 256, I = 256 and
 mode 0 beside the new values,
@@ -145,4 +151,44 @@ C5.7. The register bench writes   minor     none in the specification. The bench
 unmapped address, which now                 checks that COMMIT reads 0 and changes
 commits the staging set in the              no staging register
 middle of the test
+E1. Table writes: STATUS read     serious   the order is fixed: BRIDGE, then PULSES   bench ``test=tables,then=...,``
+before PULSES puts a pulse that             and RESULTS, then STATUS, and the writes  ``table_guard``
+starts between the two reads                start only when bits 16 and 17 read 0
+into the count before the writes
+E2. Writing the table words       serious   the table already holds the new words,    specification only (a software
+again after the count changed               so the result sets given from the first   procedure)
+changes nothing, and the mixed              RESULTS read until bit 17 next reads 0
+results have already left                   are discarded
+E3. A core reset during table     serious   BRIDGE is read before and after the       bench ``test=registers,then=``
+writes returns PULSES to 0, so              writes, and bit 1 shows the reset         ``reset_staging``,
+an equal count hides a mixed                                                          ``test=reset_both,then=reset_flags``
+pulse
+E4. After a core reset between    serious   a COMMIT taken while BRIDGE bit 0 or 1    bench ``test=registers,then=``
+staging writes, pulses run with             is set ends with ERROR and is not made,   ``reset_staging,commit_refusal``,
+the mixed set until software                so the mixed set never reaches the        ``test=reset_both,then=reset_flags``,
+has read BRIDGE and committed               active set; software reads BRIDGE and     ``test=commit,then=...,``
+again (about 150 cycles)                    writes the set again                      ``commit_hreset``
+E5. The cycle in which STATUS     serious   bit 16 falls at the edge that ends the    bench ``test=commit,then=...,``
+bit 16 falls is not stated, so              cycle in which the first sample with      ``drain_steps``
+the fall of bits 17 and 18                  mp_gate low is in the input register
+cannot be checked to the cycle
+E6. After hresetn, BRIDGE reads   serious   BRIDGE reads 3 in the first two hclk      bench ``test=registers,then=``
+1 in the first two cycles, and              cycles; bit 1 stays set until a read      ``reset_staging``,
+whether a core transfer taken               with bit 0 low; a core transfer taken     ``test=reset_fabric``
+then ends with ERROR is stated              then waits for the old ack to fall and
+two ways                                    is judged at that time
+E7. A BRIDGE read in the first    minor     bit 1 is set at the edge that ends each   bench ``test=registers,then=``
+cycle of bit 0 high could read              cycle with bit 0 high, so that read       ``reset_staging``
+3 or 1                                      returns bit 1 as it was before
+E8. Which cycle a stretched       minor     the cycle in which the address phase is   none beyond the BRIDGE checks of
+BRIDGE read takes its value                 taken (hready high)                       every run
+from
+E9. Any reader clears bit 1,      minor     the register type is RC, and no other     bench ``test=registers,then=``
+while the type said RO                      code may read BRIDGE within the           ``commit_refusal`` (a write and an
+                                            procedure                                 ERROR read of BRIDGE keep bit 1)
+E10. Wording: "before the         minor     "at or before the commit cycle"; bit 18   bench ``test=commit,then=...,``
+commit" against "at or before",             follows the set actually taken by a       ``commit_step`` (bit 18 after each
+and bit 18 for a pulse that                 pulse in the COMMIT transfer              step)
+starts during the COMMIT
+transfer
 ================================  ========  ========================================  ====================================

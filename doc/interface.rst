@@ -258,7 +258,8 @@ shown the core's state, and bit 1 stays set until a read of ``BRIDGE`` in a
 later cycle in which bit 0 is low. A transfer to a core resource taken in
 those two cycles is not judged by bit 0. It waits until the bridge has seen
 the old ack fall, and is then served, or ends with ERROR if bit 0 is high
-at that time. The core keeps running with both configuration sets,
+at that time. A ``COMMIT`` is the exception, since bit 1 is set: it ends
+with ERROR at once and does not reach the bridge. The core keeps running with both configuration sets,
 and ``PULSES`` and ``STATUS`` keep counting. A core access
 already made completes and its ack is dropped, and a ``COMMIT`` that
 ``hresetn`` cuts is made whole or not at all. The first address phase after

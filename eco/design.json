@@ -68,7 +68,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both +verilator+rand+reset+2 +then=reset_flags",
-      "+test=registers +then=reset_staging"
+      "+test=registers +then=reset_staging,commit_refusal"
     ]
   },
   "spec": "doc/spec.rst",
