@@ -68,6 +68,11 @@ doc/placed.png: $(results)/3_place.odb flow/image.tcl
 doc/routed.png: build/flow/reports/ihp-sg13g2/corsica_bpm/base/final_routing.webp.png
 	magick $< -resize 1400x $@
 
+# release 1.1's layout with the cells that the ECO added highlighted
+doc/eco.png: build/flow/results/ihp-sg13g2/corsica_bpm/eco/6_final.odb eco/image.tcl
+	IMAGE_BASE_ODB=$(results)/6_final.odb IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -gui -exit eco/image.tcl
+
 # own checks on the final results of a routed run
 own-checks:
 	scripts/own_checks.sh
