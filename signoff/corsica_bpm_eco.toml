@@ -14,6 +14,30 @@ start = "build/flow/results/ihp-sg13g2/corsica_bpm/base/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the chip's floorplan holds release 1.0's outline, pins and pin order"
 
+# ECO targets, set from the size of the change: 555 gates and 25 flops
+# added and 346 cells removed by the netlist change, with up to a fifth more
+# for the fanout, clock and repair buffers; release 1.0's cells stay where
+# they are and keep their sizes
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+max = 350
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2600
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
