@@ -496,12 +496,9 @@ class Flat:
             key = (bit.count("/"), len(bit), bit)
             if best is None or key < (best.count("/"), len(best), best):
                 self.names[root] = bit
-        self.drivers = {}
-        self.loads = defaultdict(list)
         for name, (master, pins) in self.cells.items():
             for pin, bit in pins.items():
-                root = self.find(bit)
-                pins[pin] = root
+                pins[pin] = self.find(bit)
         return self
 
     def index(self, library):
@@ -1132,12 +1129,22 @@ class Change:
             net = pins[self.library[master].inputs[0]]
             count += 1
 
+    def at_port(self, net):
+        driver = self.routed.drivers.get(net)
+        if driver is not None and driver[0] == "port":
+            return True
+        return any(load[0] == "port" for load in self.routed.loads.get(net, []))
+
     def write(self, path):
         lines = []
         for ref, kind, value in self.ref_order:
             if kind == "reuse":
+                # Sign-off wants a buffer between every port and the logic,
+                # so a port's own net is reused only where nothing else has
+                # the signal.
+                nets = [net for net in self.alive[value] if not self.at_port(net)] or self.alive[value]
                 candidates = []
-                for net in sorted(self.alive[value], key=lambda net: (self.depth(net), net)):
+                for net in sorted(nets, key=lambda net: (self.depth(net), net)):
                     driver = self.routed.drivers.get(net)
                     source = "port" if driver[0] == "port" else driver[1]
                     pin = driver[1] if driver[0] == "port" else driver[2]

@@ -565,9 +565,10 @@ dict for {ref terms} $ref_terms {
         }
         continue
     }
+    # A port's own net takes new loads only through a buffer.
     set room [dict create]
     foreach net [dict get $refs $ref candidates] {
-        dict set room $net [expr {8 - [::eco_load_count $net]}]
+        dict set room $net [expr {[llength [$net getBTerms]] ? 0 : 8 - [::eco_load_count $net]}]
     }
     set left {}
     foreach term $terms {
@@ -1022,8 +1023,9 @@ for {set round 1} {$round <= 3 && ($antenna_nets > 0 || $slew_pins > 0 || $cap_p
     lassign [::eco_routed_check $stage.odb] setup_slack hold_slack antenna_nets slew_pins cap_pins fanout_pins
 }
 if {$setup_slack < 0 || $hold_slack < 0 || $antenna_nets > 0 || $slew_pins > 0 || $cap_pins > 0 || $fanout_pins > 0} {
-    utl::warn FLW 954 "ECO leaves misses: setup $setup_slack, hold $hold_slack, $antenna_nets antenna nets,\
-        $slew_pins slew, $cap_pins load, $fanout_pins fanout"
+    utl::warn FLW 954 [format "ECO leaves misses: setup %.3f ns, hold %.3f ns, %d antenna nets,\
+        %d slew, %d load, %d fanout" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $antenna_nets \
+        $slew_pins $cap_pins $fanout_pins]
 }
 
 foreach name $dead_nets {
