@@ -411,6 +411,14 @@ metal density, not checked by sign-off         global, 35% on   no fill, 11.7% (
                                                the top metals
 =============================================  ===============  ========================================
 
+Release 1.1, an ECO on this database that adds ``PULSES``, ``STATUS`` bit
+18 and ``BRIDGE`` bit 1, is not signed off. Its sign-off run, final6, failed
+one electrical item, ``haddr[8]`` and ``hwrite`` reaching new logic with no
+buffer between, and its fix has not been signed off (the README's open
+items). Its pins, pin order and outline are release 1.0's, as sign-off's
+frozen check showed, so the chip can place either release. The figures of
+this section are release 1.0's.
+
 The following are open.
 
 - The bench on the routed netlist ran three cases with SDF delays; the
