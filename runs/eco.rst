@@ -119,7 +119,13 @@ the new gates take the signal behind the port's input buffer. The ECO
 stage must run again for it. A development run of the ECO with the fix
 (6 threads, on a shared machine) routed the change with 0 DRC violations
 and read setup +0.091 ns, hold 0.042 ns before its timing round; it had not
-reached sign-off when this record was written. The release run, started
+then passed its timing round (setup +0.091 ns, hold 0.054 ns, 0 antenna
+and load misses). ``signoff --only`` on that run's results passed
+electrical, where nothing failed under the pending row any more, slack
+(+0.0905 ns setup, 0.0537 ns hold), frozen (661 added, 346 removed, 0
+resized, 0 moved, 2,376 nets rerouted), equivalence, routing, clocks,
+antenna, structure and crossings. DRC, LVS, the benches and the release
+run were not run on it, and it is not a clean run. The release run, started
 beside the record run, was stopped once the electrical miss was known,
 since a release cannot pass with it.
 
