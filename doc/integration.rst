@@ -186,8 +186,10 @@ the budgets as given. The mean arrivals from sign-off are listed below.
 =====  =========  ============  =========  ==========
 clock  slow (ns)  typical (ns)  fast (ns)  run
 =====  =========  ============  =========  ==========
-clk    2.453      1.587         1.110      final5
-hclk   0.435      0.276         0.187      final5
+clk    2.453      1.587         1.110      final5 (1.0)
+hclk   0.435      0.276         0.187      final5 (1.0)
+clk    2.458      1.590         1.113      final7 (1.1)
+hclk   0.437      0.277         0.188      final7 (1.1)
 =====  =========  ============  =========  ==========
 
 ``rst_n`` has no budget at the pin, because it is asynchronous. The block
@@ -412,12 +414,25 @@ metal density, not checked by sign-off         global, 35% on   no fill, 11.7% (
 =============================================  ===============  ========================================
 
 Release 1.1, an ECO on this database that adds ``PULSES``, ``STATUS`` bit
-18 and ``BRIDGE`` bit 1, is not signed off. Its sign-off run, final6, failed
-one electrical item, ``haddr[8]`` and ``hwrite`` reaching new logic with no
-buffer between, and its fix has not been signed off (the README's open
-items). Its pins, pin order and outline are release 1.0's, as sign-off's
-frozen check showed, so the chip can place either release. The figures of
-this section are release 1.0's.
+18 and ``BRIDGE`` bit 1, was signed off by run final7 (commit cac0ebd):
+``make signoff-1.1`` passed every step and the release run on its build
+gave SIGNOFF PASS (30 passed). Its pins, pin order and outline are release 1.0's,
+as sign-off's frozen check and the comparison of the two abstracts showed,
+so the chip can place either release. Its figures differ from those above
+as follows.
+
+=============================================  ========================================
+item                                           run final7 (release 1.1)
+=============================================  ========================================
+setup slack, functional                        0.091 ns slow, 3.242 ns typical,
+                                               3.782 ns fast
+setup slack, shift                             24.938 ns (slow corner)
+hold slack, both modes, every corner           0.054 ns (fast corner)
+clock slew at the clock pins, typical corner   93 ps
+static IR drop                                 0.061%
+bench on the routed netlist                    18 of 18 passed, with the new cases
+power, typical corner, workload run            89.0 mW, 30.0 mW of it in the clock tree
+=============================================  ========================================
 
 The following are open.
 

@@ -9,7 +9,8 @@ at 10 jobs. It took 72 minutes. Every bench run was made without delays in
 Verilator, with cell models generated from the Liberty. Three cases were
 also run in Icarus with the routed delays at the slow and the fast corner,
 written as SDF by OpenSTA and put on the kit models' paths by the script's
-VPI task.
+VPI task. Release 1.1's routed netlist's bench (runs final6, bench6b and
+final7) is in the run record *Release 1.1, the ECO on release 1.0*.
 
 All 18 runs passed. Every result of every run came 48 cycles after its last
 sample, the model's latency, and matched the model. The gaps case with SDF

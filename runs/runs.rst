@@ -52,9 +52,12 @@ final5    same, sign-off              final      0.091     0.0        0.053     
 w1        1.1 ECO, development        eco        0.091     n/a        0.053     0         0      n/a
 final6    1.1 ECO, 8c138e8 clean      eco        0.090     n/a        0.053     0         0      n/a
 final6    same, sign-off fe7d20e      final      0.090     0.0        0.053     0         n/a    n/a
+bench6b   final6's netlist, cac0ebd   bench      n/a       n/a        n/a       n/a       n/a    n/a
+final7    1.1 ECO, bd8d355 clean      eco        0.091     n/a        0.054     0         0      n/a
+final7    same, sign-off cac0ebd      final      0.091     0.0        0.054     0         0      55.96%
 ========  ==========================  =========  ========  =========  ========  ========  =====  ==============
 
-Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, final2, final3, whose sign-off failed one SRAM load, final4, and final5, the release run from a clean clone), ``eco.rst`` (final6, release 1.1 as an ECO on release 1.0, whose sign-off failed one electrical item).
+Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, final2, final3, whose sign-off failed one SRAM load, final4, and final5, the release run from a clean clone), ``eco.rst`` (final6, release 1.1 as an ECO on release 1.0, whose sign-off failed one electrical item; bench6b, the routed netlist's bench of final6 with the result outputs sampled later; final7, release 1.1 signed off from a clean clone).
 
 Sign-off figures are at its slow corner (1.08 V, 125 C, extraction at
 1.12 times the nominal capacitance). The flow's own figures use nominal

@@ -16,3 +16,20 @@ corsica_bpm,setup_slack_ns,0.090814
 corsica_bpm,synth_cells,72563
 corsica_bpm,timed_endpoints,39446
 corsica_bpm,wire_length_um,3.9666e+06
+corsica_bpm-eco,bench_latency_cycles,48
+corsica_bpm-eco,bench_result_interval_cycles,16
+corsica_bpm-eco,cell_area_um2,1.25787e+06
+corsica_bpm-eco,core_area_um2,4.03962e+06
+corsica_bpm-eco,die_area_um2,4.30207e+06
+corsica_bpm-eco,die_aspect,2
+corsica_bpm-eco,excepted_endpoints,1296
+corsica_bpm-eco,exceptions,14
+corsica_bpm-eco,hold_slack_ns,0.053672
+corsica_bpm-eco,latency_spread_cycles,0
+corsica_bpm-eco,max_delays_ns,23.51
+corsica_bpm-eco,period_ns,8.51
+corsica_bpm-eco,power_mw,88.9826
+corsica_bpm-eco,setup_slack_ns,0.090508
+corsica_bpm-eco,synth_cells,71231
+corsica_bpm-eco,timed_endpoints,39596
+corsica_bpm-eco,wire_length_um,4.06129e+06

@@ -13,22 +13,18 @@ output interval (down to 16 cycles) at a fixed latency of 48 cycles. A
 reads back the last 512 samples of each macropulse. The block is one flat
 hard macro in IHP SG13G2 with six two-port and two single-port SRAMs.
 
-**Release 1.1 is not signed off.** It adds a pulse count, a status bit for
-the drain of the set that a `COMMIT` replaced, and a flag for a core reset
-seen by the bus, as an ECO on release 1.0's routed database. Its sign-off
-run, `final6`, failed one item: two input ports (`haddr[8]`, `hwrite`)
-reach the ECO's new logic with no buffer between, because the ECO reused
-their port nets. The ECO now attaches new loads behind the ports' input
-buffers (c1f4316). A development run of the ECO with that fix (w3, 6
-threads) passed electrical, slack (+0.091 ns), frozen, equivalence,
-routing and clocks in `signoff --only`, but no clean run has signed it off
-(runs/eco.rst). In the same run the routed netlist's bench failed its three cases with
-SDF delays at the slow corner, which saw no `res_valid` where the bench
-samples the outputs; its other 15 runs passed, and the cause is not
-found. Every other sign-off check that had ended when these records were
-written passed, among them setup (+0.090 ns at the slow corner), hold,
-the frozen check, LVS, equivalence against the resynthesized patched RTL,
-the gate-level bench, IR drop, coverage and mutants.
+**Release 1.1** adds a pulse count, a status bit for the drain of the set
+that a `COMMIT` replaced, and a flag for a core reset seen by the bus, as
+an ECO on release 1.0's routed database. It is commit cac0ebd, signed off
+by run `final7`, a clean clone whose `build/` held only release 1.0's flow
+results and views from run `final5`: `make eco-finish` (at bd8d355) and
+then `make signoff-1.1 SIGNOFF_ARGS=--record` (at cac0ebd, which changes
+only the bench patch) passed every step (the ECO to GDS, `signoff` with
+SIGNOFF PASS, the routed netlist's bench, the own checks, the views check
+and the comparison of the abstract with release 1.0's), and `signoff run
+signoff/corsica_bpm_eco.toml --release` on the same build gave
+SIGNOFF PASS (30 passed; run record *Release 1.1, the ECO on release
+1.0*, section Run final7).
 
 **Release 1.0** is commit 9dd73be, signed off by run `final5`:
 `make signoff SIGNOFF_ARGS=--record` in a clean clone of 9dd73be passed
@@ -39,7 +35,7 @@ signoff/corsica_bpm.toml --release` on the same build gave SIGNOFF PASS
 
 ![routed layout of release 1.1](doc/eco.png)
 
-The picture is the routed block of release 1.1 (run `final6`), with the
+The picture is the routed block of release 1.1 (run `final7`), with the
 cells that release 1.0's database lacks highlighted: the register unit's
 new logic east of the middle of the datapath band, and the AHB slave's
 new flag at the north edge. Release 1.0's floorplan is unchanged. The six
@@ -76,14 +72,14 @@ configuration, `signoff/corsica_bpm_eco.toml`, includes the same locked
 limits, keeps release 1.0's pins, pin order and outline under `[frozen]`,
 and sets goals on the size of the change.
 
-| ECO figure (run `final6`) | goal | measured |
+| ECO figure (run `final7`) | goal | measured |
 |---|---|---|
-| cells added | at most 700 | 658 (555 gates, 25 flops and their buffers) |
+| cells added | at most 700 | 661 (555 gates, 25 flops and their buffers) |
 | cells removed | at most 350 | 346 |
 | cells of release 1.0 resized | none | 0 |
 | cells of release 1.0 moved | none | 0 |
-| nets rerouted | at most 2,600 | 2,365 |
-| pins, pin order, outline | unchanged | unchanged (frozen check); the abstract comparison had not run |
+| nets rerouted | at most 2,600 | 2,376 |
+| pins, pin order, outline | unchanged | unchanged (frozen check; abstract comparison: 418 pins, 606 shapes and the outline the same) |
 
 Release 1.1's hand-off views add Liberty views with the sign-off
 derates in their arcs and scan shift views, one per corner
@@ -92,32 +88,31 @@ derates in their arcs and scan shift views, one per corner
 ## Targets and measured results
 
 Release 1.0's figures come from run `final5` (9dd73be), release 1.1's from
-run `final6` (ECO at 8c138e8, sign-off at fe7d20e), whose sign-off failed
-one electrical item.
+run `final7` (ECO at bd8d355, sign-off at cac0ebd).
 
-| target | specification | release 1.0, run final5 | release 1.1, run final6 |
+| target | specification | release 1.0, run final5 | release 1.1, run final7 |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | met: +0.090 ns; +3.24 ns typical, +3.79 ns fast |
+| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | met: +0.091 ns; +3.24 ns typical, +3.78 ns fast |
 | core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | release 1.0's placement |
-| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.053 ns fast, 0.094 ns typical, 0.140 ns slow |
+| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.054 ns fast, 0.095 ns typical, 0.141 ns slow, func and shift |
 | fabric clock | 20 ns | met | met |
 | slew, load and fanout limits | the kit's and the SDC's | met, no violator | met, no violator |
-| a buffer between each port and the logic | sign-off's electrical check | met | **missed**: `haddr[8]` and `hwrite` (fix in c1f4316, not yet run) |
-| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every RTL bench run; the routed netlist: 48 cycles in the runs that passed |
+| a buffer between each port and the logic | sign-off's electrical check | met | met |
+| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist |
 | result interval | one set per 16 cycles | 16 cycles | 16 cycles |
-| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist, three cases of it with slow and fast SDF delays | on RTL: no mismatch; gate-level bench 24 of 24; routed netlist 15 of 18 runs, the three slow-corner SDF runs failed |
-| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | passed (sign-off size check) |
-| die and pins | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | release 1.0's outline, pins and pin order (frozen check) |
-| ECO size | goals of the ECO configuration | n/a | 658 cells added, 346 removed, none of release 1.0 moved or resized, 2,365 nets rerouted |
-| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | placement check passed; figure not recorded |
-| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | as specified |
-| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | passed |
-| DRC, antennas, routing | clean | 0 violations | antennas 0; routing passed; DRC had not ended when these records were written |
-| power | none given | 88.7 mW in the workload run (clock tree 29.8 mW) | power check passed; figure not recorded |
-| LVS, equivalence, crossings, gate-level bench | clean | passed | LVS and crossings passed; equivalence and gate-level bench (24 of 24) passed |
-| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | 8 chains (932, 932, 931, 932, 954, 931 and 932 on clk, 104 on hclk); the own checks had not run |
-| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | 28 of 30, 19 of 20 (`make eco-function`; final6 mutants passed, same three survivors) |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches (`make eco-function`; passed in final6) |
+| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist, three cases of it with slow and fast SDF delays | the same, with the new cases: RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs |
+| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | the patched RTL resynthesized: 61,555 logic cells, 71,231 with buffers and ties, 6,641 flops; the routed design is release 1.0's with the ECO's 555 gates and 25 flops added |
+| die and pins | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | release 1.0's outline, pins and pin order (frozen check, abstract comparison) |
+| ECO size | goals of the ECO configuration | n/a | 661 cells added, 346 removed, none of release 1.0 moved or resized, 2,376 nets rerouted |
+| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | 55.96% |
+| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | as specified; no TopMetal2 shape |
+| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | 0.061% (0.73 mV) |
+| DRC, antennas, routing | clean | 0 violations | 0 violations |
+| power | none given | 88.7 mW in the workload run (clock tree 29.8 mW) | 89.0 mW in the workload run (clock tree 30.0 mW) |
+| LVS, equivalence, crossings, gate-level bench | clean | passed | passed; equivalence against the resynthesized patched RTL |
+| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | 8 chains (932, 932, 931, 932, 954, 931 and 932 on clk, 104 on hclk) shifted on the routed netlist |
+| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | 28 of 30 (93%), 19 of 20 (95%), the same three survivors |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches |
 
 ## Using the repository
 
@@ -139,8 +134,9 @@ four-state simulation. The dry run of c1f4316 took 1,608 s, beside a
 sign-off run.
 
 `make signoff` signs off both releases from a clean `build/`, as two
-targets whose results carry over in `build/`, since the two together
-take longer than a working day:
+targets whose results carry over in `build/`. Measured, the two take about
+six hours (4 h 20 min in run `final5`, then 54 and 50 minutes in run
+`final7`), with each release run after them, so they were run apart:
 
 - `make signoff-1.0` builds release 1.0's flow to GDS, writes the
   hand-off views (`make views`), runs `signoff` on
@@ -157,9 +153,12 @@ take longer than a working day:
   eco-finish`), writes release 1.1's views into build/eco/views, and runs
   `signoff` on `signoff/corsica_bpm_eco.toml` beside the routed netlist's
   bench with the new cases, then the own checks, the views check and the
-  comparison of the abstract with release 1.0's. In run `final6` the
-  ECO took 87 minutes, and sign-off beside the routed bench more than an
-  hour (runs/eco.rst).
+  comparison of the abstract with release 1.0's. In run `final7` `make
+  eco-finish` took 54 minutes at 8 threads (the ECO stage 46 of them),
+  and the rest of `make signoff-1.1` 50 minutes: sign-off at 10 jobs
+  beside the routed bench at 5 processes (28 minutes), then the own
+  checks, the views check and the abstract comparison (run record
+  *Release 1.1, the ECO on release 1.0*, section Run final7).
 
 Each fails when any of its steps fails. `signoff` refuses `--record` and
 `--release` in one run, so each release run is a second command on the
@@ -199,7 +198,8 @@ second review and the review of its fix (ea32209). The outline is fixed at
 the freeze's 2933.28 x 1466.64 um, derived once for 53% utilization
 (specification, section Floorplan). The routed design of run `final5`
 holds 83,200 placed cells and 1.253 mm2 of cell area
-beside 1.003 mm2 of SRAMs in the 4.04 mm2 core.
+beside 1.003 mm2 of SRAMs in the 4.04 mm2 core; release 1.1's (run
+`final7`) 83,535 placed cells and 1.258 mm2.
 
 Release 1.1 changes the RTL only through `eco/rtl.patch`, for review rows
 C5.1 to C5.3 and E1 to E10, and the repository's `rtl/` stays release
@@ -207,29 +207,32 @@ C5.1 to C5.3 and E1 to E10, and the repository's `rtl/` stays release
 
 ## Open items
 
-- Release 1.1 is not signed off. Run final6's sign-off failed
-  electrical/port_buffers on `haddr[8]` and `hwrite`, which the ECO's
-  COMMIT check reads straight from the port nets. The fix (c1f4316) makes
-  the ECO attach new loads behind the ports' input buffers. It needs the
-  ECO stage again (87 minutes in final6) and `make signoff-1.1`, and no
-  clean run with it has been signed off. A development run with it (w3,
-  6 threads) passed electrical, slack, frozen, equivalence, routing and
-  clocks in `signoff --only`; the pending row was removed, since nothing
-  fails under it with the fix. The routed netlist's bench also failed its
-  three slow-corner SDF cases in final6 (no `res_valid` at the bench's
-  sampling edge, while the outputs changed); release 1.0's netlist passed
-  the same cases in final5, the `res_valid` output path is the same cells
-  in both, and the cause was not found.
-- `make signoff-1.0` was not run again for release 1.1. Release 1.0's
-  flow results in final6's `build/` are those of final5, a clean clone of
-  9dd73be, whose RTL, constraints and flow scripts equal every later
-  commit's. The release 1.0 views were not written again with the new
-  views scripts in that build.
+- Release 1.1 was signed off as two make targets run at two commits in
+  one clean clone: `make eco-finish` at bd8d355 and `make signoff-1.1` at
+  cac0ebd, which changes only the bench patch, no input of the ECO stages
+  (make found them up to date). Release 1.0's flow results in that
+  `build/` are run final5's; `make signoff-1.0` was not run again, since
+  release 1.0's RTL, constraints and flow scripts equal final5's commit.
+  Release 1.0's views were written again there with the current views
+  scripts and passed the views check.
+- Run final6's routed netlist's bench failed its three slow-corner SDF
+  cases because the bench judged the result outputs at the falling clk
+  edge, 4.255 ns after the rising edge, and the ECO's reroute of the
+  `res_valid` port wire (0.113 to 0.168 pF) put that pin at 4.52 ns,
+  within its budget (run record *Release 1.1, the ECO on release 1.0*,
+  section Run final6, run bench6b). Release 1.1's bench judges
+  them 0.1 ns before the next rising edge. Release 1.0's bench, which is
+  unchanged, still judges them at the falling edge, where release 1.0's
+  `res_valid` arrives at 4.26 ns in OpenSTA's derated timing; its SDF runs
+  passed. The bus outputs are read at the falling `hclk` edge, 10 ns
+  after the rising one, which their budget (10.0 ns from a mean register
+  clock of 0.437 ns, less 0.6 ns of uncertainty) has them settled by
+  9.84 ns at the slow corner.
 - The ECO stage is slow for its size: each detailed route after it covers
-  the whole block (the change took 40 minutes to route, the timing round
-  20), about as long as a full route of release 1.0.
+  the whole block (in final7 the change took 23 minutes to route and the
+  timing round's route 13; in final6, on a busier machine, 40 and 20).
 - Setup closed with 0.091 ns to spare at the slow corner in release 1.0
-  and 0.090 ns in the ECO's own check of release 1.1. The placement
+  and in release 1.1. The placement
   reached routing at -0.002 ns, not with the 0.12 ns of margin that
   placement-to-route had cost in clean2 (runs/final.rst).
 - Release 1.0's flow check reads the load of every SRAM output but takes
