@@ -130,8 +130,8 @@ for release 1.0 and for release 1.1's patched copy, then runs `signoff` on
 the bench, mutants and coverage of release 1.0 and then of release 1.1
 beside the flow, which takes the design through placement, and then the
 early sign-off, the floorplan check, the placed-design check and the
-four-state simulation. The dry run of c1f4316 took 1,608 s, beside a
-sign-off run.
+four-state simulation. The dry run of e49e312 took 796 s on a machine
+with nothing else running.
 
 `make signoff` signs off both releases from a clean `build/`, as two
 targets whose results carry over in `build/`. Measured, the two take about
