@@ -184,3 +184,4 @@ signoff-1.1: eco-source eco-finish
 	$(MAKE) check-views VIEWS_DIR=$(eco_views) || status=1; \
 	python3 scripts/compare_lef.py build/views/corsica_bpm.lef $(eco_views)/corsica_bpm.lef || status=1; \
 	exit $$status
+include lowpower/lowpower.mk

@@ -489,6 +489,139 @@ clock tree too. SRAM clock pins may be clocked early, because their address
 and write paths have about 5 ns to spare while their read data needs the
 whole cycle.
 
+Clock gating (release 1.2)
+--------------------------
+
+Release 1.2 is release 1.1's block at lower power. Every register takes
+the same value in every cycle as in release 1.1, so results stay bit-exact
+to the model, the latency stays 48 cycles and the interval 16, and the
+register map and the reset behaviour are release 1.1's.
+
+In release 1.1 the clock network took 30.0 mW of the 89.0 mW measured in
+the workload run at the typical corner, and the flip-flops 30.0 mW, most of
+it the internal power of their clock pins. About 4,900 of the 6,641
+flip-flops are clocked in every cycle, although many of them load only
+once per interval or once per pulse and hold their value through a
+multiplexer the rest of the time.
+
+A bank is gated only where release 1.1's RTL already loads it under an
+enable, and its gate's enable is exactly that condition, so the bank holds
+in the same cycles as before. Registers that load in every cycle (the
+multiplier operands and products, the pipeline valid bits, the SRAM data
+and address registers) keep the free clock. Banks of fewer than eight
+flip-flops keep it too, since a gate and its tree cost more than they
+save. Each gate is a ``clock_gate`` wrapper around the kit's integrated
+clock gate (``sg13g2_slgcp_1``), whose latch holds the enable while the
+clock is high, so an enable that settles within the cycle cannot cut a
+clock pulse.
+
+The gates of releases 1.0 and 1.1 stay as they are:
+
+=====================================  =====================================  ============================
+gate                                   bank                                   enable
+=====================================  =====================================  ============================
+``averager/south_gate``,               channel snapshots and serial issue     snapshot load or shift of
+``averager/north_gate``                registers, south and north halves      that half
+``control/config_gate[0..10]``         staging configuration words            bus write of that word
+``control/commit_gate``                active configuration set               ``COMMIT`` write
+``control/result_gate``                result registers for the bus           result set valid
+``control/vector_bank[0..15].icg``     captured vectors                       vector valid in that slot
+=====================================  =====================================  ============================
+
+Release 1.2 adds the gates below. The duty is the share of clock cycles in
+which the enable is high, at an interval of 16 cycles.
+
+==================================  ===================================  =========================================  =============
+gate                                bank                                 enable                                     duty
+==================================  ===================================  =========================================  =============
+``input_capture/pulse_gate``        working copy of the active set       pulse start (sample 0)                     once a pulse
+                                    (window, interval, mode, spacings,
+                                    weight sums, tau_model, tau0 and
+                                    scale)
+``input_capture/stage_gate``        second copy for the later stages     first window strobe of a pulse             once a pulse
+``time_of_flight/copy_gate``        spacings, weight sums and pair       first interval's reference phase           once a pulse
+                                    order
+``time_of_flight/step_gate``        unwrap steps and spreads             model step                                 once a pulse
+``time_of_flight/reference_gate``   reference phase                      phase valid, slot 0                        1/16
+``time_of_flight/phase1_gate``      BPM 1 phase                          phase valid, slot 5                        1/16
+``time_of_flight/phase2_gate``      BPM 2 phase                          phase valid, slot 10                       1/16
+``time_of_flight/difference_gate``  pair differences and BPM phases      phase valid, slot 15                       1/16
+``time_of_flight/operand_gate``     multiplicands                        difference, cross or total valid, or       4/16
+                                                                         model step
+``time_of_flight/total_gate``       combination sum                      partial valid                              1/16
+``time_of_flight/tau_gate``         normalized time of flight            total valid                                1/16
+``time_of_flight/prediction_gate``  predictions                          scaled valid                               1/16
+``lookup/copy_gate``                tau0 and scale                       first interval's amplitude, slot 0         once a pulse
+``lookup/amplitude1_gate``          BPM 1 amplitude                      amplitude valid, slot 5                    1/16
+``lookup/amplitude2_gate``          BPM 2 amplitude                      amplitude valid, slot 10                   1/16
+``lookup/amplitudes_gate``          aligned amplitudes                   amplitude valid, slot 15                   1/16
+``lookup/offset_gate``              offset product                       offset step                                once a pulse
+``lookup/index_gate``               index and fraction                   partial valid                              1/16
+``lookup/lower_gate``               T0                                   second read stage                          1/16
+``lookup/blend_gate``               T0 partial products                  third read stage                           1/16
+``lookup/energy_gate``              interpolated energy                  blend valid                                1/16
+``lookup/result_gate``              east output register (energy,        energy valid                               1/16
+                                    phases, amplitudes)
+==================================  ===================================  =========================================  =============
+
+``res_valid`` stays on the free clock, since it loads in every cycle.
+
+Resets. Every gated bank has the core's asynchronous reset, which acts
+without a clock edge, so the reset values (window 256, interval 256 and
+the rest) are set with the gate closed. Every enable comes from a valid
+bit or pulse flag that the core reset clears, so no gated bank loads
+during the reset or in the first cycle after it, as in release 1.1. The
+reset synchronizer, the SRAM enable registers that have no reset, and the
+input register stay on the free clock.
+
+Scan. ``test_mode`` drives every gate's test enable, so in scan mode every
+gate passes the clock in shift and in capture cycles, and every chain
+shifts through every flip-flop whatever the functional enables hold.
+The chains are stitched after placement as in release 1.0, so each gated
+flip-flop keeps its place in its chain.
+
+Gating check. Each gate's enable is timed as a setup and hold check at the
+gate's clock pin in the ``func`` mode, from the cell's own timing, with
+the clock arrival at the gate rather than at its flip-flops, so the enable
+paths have the cycle less the insertion delay below the gate. In the
+``shift`` mode ``test_mode`` is held high, so the enable is not timed.
+
+Tree. Each gate stands on the ``clk`` tree as a sink and drives a subtree
+of its own bank, and the tree builder balances the subtrees so that a
+gated flip-flop is clocked within the tree's skew of the free-running
+flip-flops that feed it and read it. The gates are placed with the logic,
+by their loads, and are not fixed.
+
+Clock tree (release 1.2)
+------------------------
+
+Release 1.1's tree was built of ``sg13g2_buf_16`` cells only, the cell
+that the tree builder picks when it is given no list. Its 1,670 buffers,
+678 of them leaves of at most eight flip-flops within 60 um, took 29.6 mW,
+19.7 mW of it their own internal power, and 72 dummy loads balanced the
+tree by adding capacitance. Release 1.2's tree keeps the fanout limit of 8,
+the cluster diameter of 60 um and the 100 um buffer distance, and is built
+of ``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` trunk buffers and one
+``sg13g2_buf_16`` root, with no dummy loads.
+
+The 14 SRAM clock pins and the gates are the tree's macro sinks. They may
+be clocked early, because the SRAM address, enable and write data paths
+have about 5 ns to spare, while the read data needs the whole cycle from
+the SRAM clock to the register at its pins. The tree is therefore built to
+clock each SRAM no later than the registers that take its read data, and
+no delay buffer is added in front of an SRAM clock pin to match them. Hold
+at the SRAM inputs gains from the early clock and is checked with the rest
+at the fast corner.
+
+Release 1.2 is a new place and route, not an ECO. Every clock buffer of
+release 1.1 is replaced and the gated flip-flops are clustered under their
+gates, so the tree and the placement around it are new, and an ECO that
+keeps release 1.1's cells fixed cannot build them. The run starts from
+release 1.1's RTL with the gates added, and uses release 1.0's floorplan,
+pin and grid scripts, so that the outline, the pins and their order are
+those of releases 1.0 and 1.1, which the sign-off's frozen check compares
+with release 1.1's routed database.
+
 Power grid
 ----------
 

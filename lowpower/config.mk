@@ -1,0 +1,23 @@
+# release 1.2: a new place and route of release 1.1's function with clock
+# gates, from release 1.0's floorplan, pin, grid and flow scripts
+include flow/config.mk
+
+export FLOW_VARIANT = lowpower
+
+# release 1.2's patched sources (lowpower/rtl.patch on release 1.1's copy)
+LOWPOWER_SOURCE ?= build/lowpower/src
+export VERILOG_FILES = $(addprefix $(LOWPOWER_SOURCE)/,$(DESIGN_FILES))
+
+# Clock tree of release 1.2 (specification, section Clock tree). Release
+# 1.1's tree was built of sg13g2_buf_16 alone, which the builder infers
+# when given no list: 1,670 of them took 29.6 mW of the 89.0 mW in the
+# workload run, 19.7 mW of it their own internal power. Leaves of at most 8
+# flip-flops within 60 um need no such drive, so the leaves are buf_4, the
+# trunk buf_8 and only the root buf_16, and the builder's dummy loads,
+# which balance by adding capacitance, are left out.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+	-buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_16 \
+	-sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load

@@ -1,0 +1,50 @@
+# release 1.2: release 1.1's function at lower power, as a new place and
+# route from release 1.0's floorplan, pin and grid scripts
+# Release 1.0's and 1.1's sources and scripts stay as they are. Release
+# 1.2's RTL is lowpower/rtl.patch applied to release 1.1's patched copy.
+FLOW_HOME ?= /opt/orfs/flow
+LP_SOURCE ?= build/lowpower/src
+LP_WORK ?= build/flow
+lp_results = $(LP_WORK)/results/ihp-sg13g2/corsica_bpm/lowpower
+lp_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/lowpower/config.mk \
+	WORK_HOME=$(LP_WORK) LOWPOWER_SOURCE=$(LP_SOURCE)
+lp_signoff = signoff run signoff/corsica_bpm_low_power.toml
+
+.PHONY: lp-source lp-bench lp-function lp-synth lp-place lp-cts lp-route lp-finish lp-early lp-check-placed
+
+# Files whose content is unchanged keep their dates, so that the flow's
+# stages are not made again for nothing.
+lp-source: eco-source
+	rm -rf build/lowpower/patched
+	mkdir -p build/lowpower/patched $(LP_SOURCE)
+	cp -r $(eco_source)/. build/lowpower/patched/
+	patch -p1 -s -d build/lowpower/patched < lowpower/rtl.patch
+	rsync -rc --delete build/lowpower/patched/ $(LP_SOURCE)/
+
+lp-bench: lp-source
+	$(lp_signoff) --only lock,design,bench --out build/signoff/lp_bench
+
+lp-function: lp-source
+	$(lp_signoff) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/lp_function
+
+# the flow's stages, each made by a second make once the copy is in place
+lp-synth: lp-source
+	$(lp_orfs) synth
+
+lp-place: lp-source
+	$(lp_orfs) place
+
+lp-cts: lp-source
+	$(lp_orfs) cts
+
+lp-route: lp-source
+	$(lp_orfs) route
+
+lp-finish: lp-source
+	$(lp_orfs) finish
+
+lp-early: lp-place
+	$(lp_signoff) --early $(lp_results)/3_place.odb --out build/signoff/lp_early
+
+lp-check-placed: lp-place
+	RESULTS=$(lp_results) openroad -no_init -no_splash -exit -threads 2 flow/check_placed.tcl
