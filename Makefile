@@ -49,16 +49,17 @@ check-placed: place
 four-state:
 	scripts/four_state.sh
 
-# continuous integration: everything up to the placed design, the function
-# checks beside the flow
-ci: check-cases model-test eco-check-cases eco-model-test
-	$(MAKE) -j 2 ci-function ci-layout
+# continuous integration: the model tests and cases of releases 1.0 and
+# 1.1, the benches of releases 1.0 and 1.1, release 1.2's function checks,
+# and beside them release 1.2's flow up to the placed design with its checks
+ci: check-cases model-test eco-check-cases eco-model-test lp-source
+	$(MAKE) -j 2 ci-function ci-layout SOURCES_READY=1
 
-# release 1.0's function checks, then release 1.1's
-ci-function: function
-	$(MAKE) eco-function
+ci-function: bench
+	$(MAKE) eco-bench
+	$(MAKE) lp-function
 
-ci-layout: early check-floorplan check-placed four-state
+ci-layout: lp-early lp-check-floorplan lp-check-placed lp-four-state
 
 # layout picture of the placed design for the documents
 doc/placed.png: $(results)/3_place.odb flow/image.tcl
@@ -141,13 +142,17 @@ eco_signoff = signoff run signoff/corsica_bpm_eco.toml
 
 # Files whose content is unchanged keep their dates, so that the ECO's
 # synthesis and later stages are not made again for nothing.
+# SOURCES_READY=1 leaves the copies as an earlier make made them, so that
+# make targets run side by side do not copy into the same folder.
 eco-source:
+ifndef SOURCES_READY
 	rm -rf build/eco/patched
 	mkdir -p build/eco/patched $(eco_source)
 	cp -r rtl tb model tests build/eco/patched/
 	patch -p1 -s -d build/eco/patched < eco/rtl.patch
 	patch -p1 -s -d build/eco/patched < eco/bench.patch
 	rsync -rc --delete build/eco/patched/ $(eco_source)/
+endif
 
 # the patched cases are those that the patched model writes
 eco-check-cases: eco-source

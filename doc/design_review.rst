@@ -23,6 +23,13 @@ way before its RTL was written, and rows E1 to E10 are the faults found,
 each with the fix that the specification now states. The release 1.1
 benches and model tests named here are those of the patches in ``eco/``.
 
+Release 1.2 gates the clocks of 22 register banks and rebuilds the clock
+tree. Its plan (specification, sections Clock gating (release 1.2) and
+Clock tree (release 1.2)) was reviewed from the specification, release
+1.1's RTL, the kit's gate cell and release 1.1's routed netlist before
+the RTL was written, and rows L1 to L13 are the faults found, each with
+the fix that the specification now states.
+
 Bench runs are named by their plusargs, as ``signoff`` names them, and model
 tests by their pytest name. A fix or test marked open was not made.
 
@@ -191,4 +198,48 @@ commit" against "at or before",             follows the set actually taken by a 
 and bit 18 for a pulse that                 pulse in the COMMIT transfer              step)
 starts during the COMMIT
 transfer
+L1. The offset product's gate     serious   the enable is ``partial_offset``, the     bench ``test=workload``,
+opened on the offset step loads             cycle after the offset step               ``test=energy_edges,then=count_wrap``;
+it a cycle early and never                                                            own check lockstep
+again, so every energy of a
+pulse is off
+L2. Nothing compares release      serious   an own check simulates both releases      own check lockstep, seen to fail on
+1.2's registers with release                side by side and compares every register  the enables of rows L1 and L3
+1.1's, so an enable one cycle               and output in every cycle
+off with no port effect passes
+L3. Enables given in words match  serious   every enable is given as release 1.1's    own check lockstep; bench
+registers one cycle late                    RTL expression (``sample_start``,         ``test=commit,then=...,commit_step``
+(``pulse_start``,                           ``strobe_now & ~strobed_now``)
+``window_first``): a COMMIT in
+the sample 0 cycle would reach
+the pulse
+L4. With ``test_mode`` on the     serious   the 22 new gates take ``scan_en``, so     own check scan_shift (every chain
+new gates, scan capture loads               capture follows the functional enables    shifts); capture cycles open
+every bank and hides the enable             as release 1.1's multiplexers did
+decodes from test
+L5. The tree builder's latency    serious   the balancing is switched off in the      own check clock_check, seen to fail
+balancing puts 9 to 13 delay                flow, and a check after the tree counts   on release 1.1's routed database
+buffers in front of each SRAM               them and compares each SRAM clock with
+clock pin, and nothing checks               its read registers
+the schedule
+L6. Hold at the read registers    minor     the early bound is 1.7 ns, below the      sign-off hold at the fast corner;
+and setup at the SRAM inputs                kit's shortest clock to read data (1.84   own check clock_check
+under an early SRAM clock                   ns)
+L7. The free-clock rule named     minor     the Booth digit registers and products    specification only
+the multiplier operands, which              stay free; the multiplicands are gated
+``operand_gate`` gates                      with their priority multiplexer
+L8. ``operand_gate`` duty given   minor     3/16 and once a pulse                     specification only
+as 4/16
+L9. Not every enable's source is  minor     the rule is that every enable is low      own check lockstep (reset runs)
+cleared by the reset (``gate``              under the core reset and in the cycle
+resets to 1)                                after
+L10. Chains keep their order      minor     chains are stitched by placement and      own check scan_shift
+under a new placement                       their order differs from release 1.1's
+L11. The worst gating check is    minor     ``input_capture/stage_gate`` is named     sign-off setup in ``func``
+not named
+L12. The gate count is not        minor     53 gates; the flow stops on any other     flow check before the tree
+checked                                     count
+L13. The testbench's copy probes  minor     the names stay                            bench ``test=gaps`` with the probes
+read ``strobe_now`` and
+``strobed_now``
 ================================  ========  ========================================  ====================================

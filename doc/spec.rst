@@ -507,8 +507,8 @@ multiplexer the rest of the time.
 A bank is gated only where release 1.1's RTL already loads it under an
 enable, and its gate's enable is exactly that condition, so the bank holds
 in the same cycles as before. Registers that load in every cycle (the
-multiplier operands and products, the pipeline valid bits, the SRAM data
-and address registers) keep the free clock. Banks of fewer than eight
+Booth digit registers and the products of the multipliers, the pipeline
+valid bits, the SRAM data and address registers) keep the free clock. Banks of fewer than eight
 flip-flops keep it too, since a gate and its tree cost more than they
 save. Each gate is a ``clock_gate`` wrapper around the kit's integrated
 clock gate (``sg13g2_slgcp_1``), whose latch holds the enable while the
@@ -528,69 +528,93 @@ gate                                   bank                                   en
 ``control/vector_bank[0..15].icg``     captured vectors                       vector valid in that slot
 =====================================  =====================================  ============================
 
-Release 1.2 adds the gates below. The duty is the share of clock cycles in
-which the enable is high, at an interval of 16 cycles.
+Release 1.2 adds the gates below, each with its enable as release 1.1's
+RTL writes it. The duty is the share of clock cycles in which the enable is
+high, at an interval of 16 cycles.
 
-==================================  ===================================  =========================================  =============
-gate                                bank                                 enable                                     duty
-==================================  ===================================  =========================================  =============
-``input_capture/pulse_gate``        working copy of the active set       pulse start (sample 0)                     once a pulse
-                                    (window, interval, mode, spacings,
-                                    weight sums, tau_model, tau0 and
-                                    scale)
-``input_capture/stage_gate``        second copy for the later stages     first window strobe of a pulse             once a pulse
-``time_of_flight/copy_gate``        spacings, weight sums and pair       first interval's reference phase           once a pulse
-                                    order
-``time_of_flight/step_gate``        unwrap steps and spreads             model step                                 once a pulse
-``time_of_flight/reference_gate``   reference phase                      phase valid, slot 0                        1/16
-``time_of_flight/phase1_gate``      BPM 1 phase                          phase valid, slot 5                        1/16
-``time_of_flight/phase2_gate``      BPM 2 phase                          phase valid, slot 10                       1/16
-``time_of_flight/difference_gate``  pair differences and BPM phases      phase valid, slot 15                       1/16
-``time_of_flight/operand_gate``     multiplicands                        difference, cross or total valid, or       4/16
-                                                                         model step
-``time_of_flight/total_gate``       combination sum                      partial valid                              1/16
-``time_of_flight/tau_gate``         normalized time of flight            total valid                                1/16
-``time_of_flight/prediction_gate``  predictions                          scaled valid                               1/16
-``lookup/copy_gate``                tau0 and scale                       first interval's amplitude, slot 0         once a pulse
-``lookup/amplitude1_gate``          BPM 1 amplitude                      amplitude valid, slot 5                    1/16
-``lookup/amplitude2_gate``          BPM 2 amplitude                      amplitude valid, slot 10                   1/16
-``lookup/amplitudes_gate``          aligned amplitudes                   amplitude valid, slot 15                   1/16
-``lookup/offset_gate``              offset product                       offset step                                once a pulse
-``lookup/index_gate``               index and fraction                   partial valid                              1/16
-``lookup/lower_gate``               T0                                   second read stage                          1/16
-``lookup/blend_gate``               T0 partial products                  third read stage                           1/16
-``lookup/energy_gate``              interpolated energy                  blend valid                                1/16
-``lookup/result_gate``              east output register (energy,        energy valid                               1/16
+==================================  ==============================  ========================================  ==============
+gate                                bank                            enable                                    duty
+==================================  ==============================  ========================================  ==============
+``input_capture/pulse_gate``        working copy of the active set  ``sample_start``                          once a pulse
+``input_capture/stage_gate``        second copy for the later       ``strobe_now & ~strobed_now``             once a pulse
+                                    stages
+``time_of_flight/copy_gate``        spacings, weight sums and       ``phase_valid & phase_first &             once a pulse
+                                    pair order                      (phase_slot == 0)``
+``time_of_flight/step_gate``        unwrap steps and spreads        ``model_step``                            once a pulse
+``time_of_flight/reference_gate``   reference phase                 ``phase_valid & (phase_slot == 0)``       1/16
+``time_of_flight/phase1_gate``      BPM 1 phase                     ``phase_valid & (phase_slot == 5)``       1/16
+``time_of_flight/phase2_gate``      BPM 2 phase                     ``phase_valid & (phase_slot == 10)``      1/16
+``time_of_flight/difference_gate``  pair differences and BPM        ``phase_valid & (phase_slot == 15)``      1/16
+                                    phases
+``time_of_flight/operand_gate``     multiplicands                   ``cross_valid | difference_valid |        3/16 and once
+                                                                    total_valid | model_step``                a pulse
+``time_of_flight/total_gate``       combination sum                 ``partial_valid``                         1/16
+``time_of_flight/tau_gate``         normalized time of flight       ``total_valid``                           1/16
+``time_of_flight/prediction_gate``  predictions                     ``scaled_valid``                          1/16
+``lookup/copy_gate``                tau0 and scale                  ``amplitude_valid & amplitude_first &     once a pulse
+                                                                    (amplitude_slot == 0)``
+``lookup/amplitude1_gate``          BPM 1 amplitude                 ``amplitude_valid &                       1/16
+                                                                    (amplitude_slot == 5)``
+``lookup/amplitude2_gate``          BPM 2 amplitude                 ``amplitude_valid &                       1/16
+                                                                    (amplitude_slot == 10)``
+``lookup/amplitudes_gate``          aligned amplitudes              ``amplitude_valid &                       1/16
+                                                                    (amplitude_slot == 15)``
+``lookup/offset_gate``              offset product                  ``partial_offset``                        once a pulse
+``lookup/index_gate``               index and fraction              ``partial_valid``                         1/16
+``lookup/lower_gate``               T0                              ``read_stage[1]``                         1/16
+``lookup/blend_gate``               T0 partial products             ``read_stage[2]``                         1/16
+``lookup/energy_gate``              interpolated energy             ``blend_valid``                           1/16
+``lookup/result_gate``              east output register (energy,   ``energy_valid``                          1/16
                                     phases, amplitudes)
-==================================  ===================================  =========================================  =============
+==================================  ==============================  ========================================  ==============
 
-``res_valid`` stays on the free clock, since it loads in every cycle.
+The working copy holds window, interval, mode, the spacings, the weight
+sums, tau_model, tau0 and scale. The multiplicands keep their priority
+multiplexer, since they load one of four values. The registers that share
+an always block with a gated bank and load in every cycle stay on the free
+clock: ``pulse_start``, ``model_step``, ``difference_valid``,
+``tau_valid``, ``offset_step``, ``index_valid``, ``read_stage``,
+``blend_valid``, ``energy_valid`` and ``res_valid``. The names
+``strobe_now`` and ``strobed_now`` stay, because the testbench's copy
+probes read them. With the 31 gates of releases 1.0 and 1.1 the block
+holds 53 gates, and the flow stops before the clock tree on any other
+count.
 
 Resets. Every gated bank has the core's asynchronous reset, which acts
-without a clock edge, so the reset values (window 256, interval 256 and
-the rest) are set with the gate closed. Every enable comes from a valid
-bit or pulse flag that the core reset clears, so no gated bank loads
-during the reset or in the first cycle after it, as in release 1.1. The
-reset synchronizer, the SRAM enable registers that have no reset, and the
-input register stay on the free clock.
+without a clock edge, so the reset values (window 256, interval 256,
+``length_zero`` 1) are set with the gate closed. Every enable is low while
+the core reset is asserted and in the first cycle after it, as in release
+1.1, so no gated bank loads then. The reset synchronizer, the SRAM enable
+registers that have no reset and the input register stay on the free
+clock.
 
-Scan. ``test_mode`` drives every gate's test enable, so in scan mode every
-gate passes the clock in shift and in capture cycles, and every chain
-shifts through every flip-flop whatever the functional enables hold.
-The chains are stitched after placement as in release 1.0, so each gated
-flip-flop keeps its place in its chain.
+Scan. The 22 gates of release 1.2 take ``scan_en`` as their test enable,
+so they pass the clock in every shift cycle and every chain shifts through
+every flip-flop. In capture cycles they follow their functional enables, so
+a gated bank holds as its multiplexer held it in release 1.1 and the enable
+logic stays observable. The gates of releases 1.0 and 1.1 keep
+``test_mode``. The chains are stitched by placement, so their order
+differs from release 1.1's and release 1.1's scan patterns do not apply.
+
+Equality with release 1.1. With ``test_mode`` and ``scan_en`` low, every
+register of release 1.2 must hold release 1.1's value after every clock
+edge. An own check simulates both releases side by side on the
+testbench's stimulus and compares every register and every output in every
+cycle (README, section Own checks).
 
 Gating check. Each gate's enable is timed as a setup and hold check at the
 gate's clock pin in the ``func`` mode, from the cell's own timing, with
 the clock arrival at the gate rather than at its flip-flops, so the enable
-paths have the cycle less the insertion delay below the gate. In the
-``shift`` mode ``test_mode`` is held high, so the enable is not timed.
+paths have the cycle less the insertion delay below the gate. The worst
+pair is expected at ``input_capture/stage_gate``, whose enable starts at
+the active set behind ``control/commit_gate`` and runs through a 16-bit
+compare of the remaining count. In the ``shift`` mode ``test_mode`` and
+``scan_en`` are held high, so the enables are not timed.
 
-Tree. Each gate stands on the ``clk`` tree as a sink and drives a subtree
-of its own bank, and the tree builder balances the subtrees so that a
-gated flip-flop is clocked within the tree's skew of the free-running
-flip-flops that feed it and read it. The gates are placed with the logic,
-by their loads, and are not fixed.
+Tree. Each gate drives a subtree of its own bank, and the tree builder
+balances the subtrees so that a gated flip-flop is clocked within the
+tree's skew of the free-running flip-flops that feed it and read it. The
+gates are placed with the logic, by their loads, and are not fixed.
 
 Clock tree (release 1.2)
 ------------------------

@@ -10,16 +10,19 @@ lp_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 	WORK_HOME=$(LP_WORK) LOWPOWER_SOURCE=$(LP_SOURCE)
 lp_signoff = signoff run signoff/corsica_bpm_low_power.toml
 
-.PHONY: lp-source lp-bench lp-function lp-synth lp-place lp-cts lp-route lp-finish lp-early lp-check-placed
+.PHONY: lp-source lp-bench lp-function lp-synth lp-place lp-cts lp-route lp-finish lp-early lp-check-floorplan \
+	lp-check-placed lp-four-state
 
 # Files whose content is unchanged keep their dates, so that the flow's
 # stages are not made again for nothing.
 lp-source: eco-source
+ifndef SOURCES_READY
 	rm -rf build/lowpower/patched
 	mkdir -p build/lowpower/patched $(LP_SOURCE)
 	cp -r $(eco_source)/. build/lowpower/patched/
 	patch -p1 -s -d build/lowpower/patched < lowpower/rtl.patch
 	rsync -rc --delete build/lowpower/patched/ $(LP_SOURCE)/
+endif
 
 lp-bench: lp-source
 	$(lp_signoff) --only lock,design,bench --out build/signoff/lp_bench
@@ -48,3 +51,9 @@ lp-early: lp-place
 
 lp-check-placed: lp-place
 	RESULTS=$(lp_results) openroad -no_init -no_splash -exit -threads 2 flow/check_placed.tcl
+
+lp-check-floorplan: lp-place
+	openroad -python -exit flow/check_floorplan.py --odb $(lp_results)/3_place.odb --netlist $(lp_results)/1_2_yosys.v
+
+lp-four-state: lp-source
+	DESIGN_JSON=lowpower/design.json CHECKS_DIR=build/lowpower/checks scripts/four_state.sh
