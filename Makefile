@@ -58,6 +58,7 @@ ci: check-cases model-test eco-check-cases eco-model-test lp-source
 ci-function: bench
 	$(MAKE) eco-bench
 	$(MAKE) lp-function
+	$(MAKE) lp-lockstep
 
 ci-layout: lp-early lp-check-floorplan lp-check-placed lp-four-state
 
@@ -85,12 +86,14 @@ SIGNOFF_JOBS ?= 10
 # The hand-off views come first, and the routed netlist's bench runs on their
 # SPEF beside the sign-off run, which takes the other cores.
 ROUTED_JOBS ?= 5
-# Release 1.0 and release 1.1 are signed off one after the other. Each part
+# Releases 1.0, 1.1 and 1.2 are signed off one after the other. Each part
 # can also be made alone: signoff-1.1 takes release 1.0's routed database
-# from build/ as signoff-1.0 or an earlier make left it.
+# from build/ as signoff-1.0 or an earlier make left it, and signoff-1.2
+# reads release 1.1's for its frozen check.
 signoff:
 	status=0; $(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) signoff-1.2 || status=1; \
 	exit $$status
 
 signoff-1.0: finish

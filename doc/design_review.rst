@@ -230,9 +230,9 @@ the multiplier operands, which              stay free; the multiplicands are gat
 ``operand_gate`` gates                      with their priority multiplexer
 L8. ``operand_gate`` duty given   minor     3/16 and once a pulse                     specification only
 as 4/16
-L9. Not every enable's source is  minor     the rule is that every enable is low      own check lockstep (reset runs)
-cleared by the reset (``gate``              under the core reset and in the cycle
-resets to 1)                                after
+L9. Not every enable's source is  minor     the rule is that every functional         own check lockstep (reset runs)
+cleared by the reset (``gate``              enable is low in the cycle after the
+resets to 1)                                core reset
 L10. Chains keep their order      minor     chains are stitched by placement and      own check scan_shift
 under a new placement                       their order differs from release 1.1's
 L11. The worst gating check is    minor     ``input_capture/stage_gate`` is named     sign-off setup in ``func``

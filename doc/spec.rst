@@ -529,8 +529,9 @@ gate                                   bank                                   en
 =====================================  =====================================  ============================
 
 Release 1.2 adds the gates below, each with its enable as release 1.1's
-RTL writes it. The duty is the share of clock cycles in which the enable is
-high, at an interval of 16 cycles.
+RTL writes it, and open while the core reset is asserted (see Resets
+below). The duty is the share of clock cycles in which the enable is high,
+at an interval of 16 cycles.
 
 ==================================  ==============================  ========================================  ==============
 gate                                bank                            enable                                    duty
@@ -580,11 +581,17 @@ probes read them. With the 31 gates of releases 1.0 and 1.1 the block
 holds 53 gates, and the flow stops before the clock tree on any other
 count.
 
-Resets. Every gated bank has the core's asynchronous reset, which acts
-without a clock edge, so the reset values (window 256, interval 256,
-``length_zero`` 1) are set with the gate closed. Every enable is low while
-the core reset is asserted and in the first cycle after it, as in release
-1.1, so no gated bank loads then. The reset synchronizer, the SRAM enable
+Resets. Every gated bank has the core's asynchronous reset, which sets
+the reset values (window 256, interval 256, ``length_zero`` 1) in the
+netlist with or without a clock edge. A simulator that runs an
+asynchronous reset on its falling edge only, however, leaves a bank at its
+power-up value when the core reset is already low at time 0, and release
+1.1's banks then took their reset values at the first clock edge through
+the reset branch. Each new gate is therefore also open while the core
+reset is asserted, so every gated bank sees the same edges during the
+reset as in release 1.1. The banks are held in reset for those edges. In
+the first cycle after the reset every functional enable is low, as in
+release 1.1, so no gated bank loads then. The reset synchronizer, the SRAM enable
 registers that have no reset and the input register stay on the free
 clock.
 
@@ -628,14 +635,22 @@ the cluster diameter of 60 um and the 100 um buffer distance, and is built
 of ``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` trunk buffers and one
 ``sg13g2_buf_16`` root, with no dummy loads.
 
-The 14 SRAM clock pins and the gates are the tree's macro sinks. They may
-be clocked early, because the SRAM address, enable and write data paths
-have about 5 ns to spare, while the read data needs the whole cycle from
-the SRAM clock to the register at its pins. The tree is therefore built to
-clock each SRAM no later than the registers that take its read data, and
-no delay buffer is added in front of an SRAM clock pin to match them. Hold
-at the SRAM inputs gains from the early clock and is checked with the rest
-at the fast corner.
+The 14 SRAM clock pins may be clocked early, because the SRAM address,
+enable and write data paths have about 5 ns to spare, while the read data
+needs the whole cycle from the SRAM clock to the register at its pins. In
+release 1.1 the tree builder balanced the SRAM clock pins against the
+registers with 9 to 13 delay buffers each. Release 1.2 switches that
+balancing off (``-no_insertion_delay``), so no delay buffer stands in
+front of an SRAM clock pin. The builder has no way to schedule a sink
+early, so the SRAMs keep about release 1.1's clock arrival. A check after the tree (``lowpower/clock_check.tcl``) counts
+the balancing buffers on each SRAM clock path, which must be none, and
+compares each SRAM clock pin's latency at the slow corner with the
+earliest of its read registers. The pin must be clocked at most 0.25 ns
+after them (the setup uncertainty of ``clk``) and at most 1.7 ns before
+them, below the kit's shortest clock-to-read-data time of 1.84 ns at the
+fast corner, so that the read data holds at the registers. Hold at the
+SRAM inputs gains from an early clock and setup there loses, and both are
+timed with the rest at sign-off.
 
 Release 1.2 is a new place and route, not an ECO. Every clock buffer of
 release 1.1 is replaced and the gated flip-flops are clustered under their

@@ -1,8 +1,8 @@
 # clock schedule of release 1.2 at the SRAMs, on a database with its tree
 # Each SRAM clock pin must have no latency-balancing buffer (the tree
 # builder names them delaybuf_*) on its path from clk, and must be clocked
-# no later than the registers that take its read data, and earlier by less
-# than the read hold bound. Usage:
+# at most the setup uncertainty after the registers that take its read
+# data, and earlier than them by less than the read hold bound. Usage:
 #   ODB=... [SPEF=...] openroad -no_init -no_splash -exit lowpower/clock_check.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -79,6 +79,7 @@ proc pin_of {inst port} {
 
 # the kit's shortest clock-to-output of the SRAM read data, fast corner
 set hold_bound 1.7
+set late_bound 0.25
 set cells [get_cells -hierarchical *]
 set srams 0
 foreach inst $cells {
@@ -113,7 +114,7 @@ foreach inst $cells {
             set value [latency $pin [pin_of $inst A_ADDR[0]]]
         }
         set early [expr {$reader_latency - $value}]
-        verdict "$name/$port schedule" [expr {$early >= 0.0 && $early < $hold_bound}] \
+        verdict "$name/$port schedule" [expr {$early >= -$late_bound && $early < $hold_bound}] \
             [format "%.3f ns, read registers from %.3f ns, early by %.3f ns" $value $reader_latency $early]
     }
 }

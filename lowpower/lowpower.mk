@@ -57,3 +57,33 @@ lp-check-floorplan: lp-place
 
 lp-four-state: lp-source
 	DESIGN_JSON=lowpower/design.json CHECKS_DIR=build/lowpower/checks scripts/four_state.sh
+
+# own checks of release 1.2: every register against release 1.1's, and the
+# SRAM clock schedule of a database with its tree
+.PHONY: lp-lockstep lp-clock-check signoff-1.2
+lp-lockstep: lp-source
+	CHECKS_DIR=build/lowpower/checks scripts/lockstep.sh all
+
+LP_CLOCK_ODB ?= $(lp_results)/6_final.odb
+LP_CLOCK_SPEF ?= $(lp_results)/6_final.spef
+lp-clock-check:
+	ODB=$(LP_CLOCK_ODB) SPEF=$(LP_CLOCK_SPEF) openroad -no_init -no_splash -exit -threads 4 lowpower/clock_check.tcl
+
+# sign-off of release 1.2: its views, the routed netlist's bench, the
+# command, the own checks, the views check and the abstract compared with
+# release 1.0's; the frozen check reads release 1.1's routed database
+lp_views = build/lowpower/views
+signoff-1.2: lp-source lp-finish
+	status=0; $(MAKE) views VIEWS_RESULTS=$(lp_results) VIEWS_DIR=$(lp_views) || status=1; \
+	DESIGN_JSON=lowpower/design.json ROUTED_NETLIST_DIR=$(lp_results) ROUTED_SPEF_DIR=$(lp_views) \
+		ROUTED_BENCH_DIR=build/lowpower/routed_bench ROUTED_BENCH_JOBS=$(ROUTED_JOBS) \
+		scripts/routed_bench.sh > build/lowpower/routed_bench.log 2>&1 & bench=$$!; \
+	$(lp_signoff) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/corsica_bpm_low_power || status=1; \
+	wait $$bench || status=1; \
+	tail -n 30 build/lowpower/routed_bench.log; \
+	DESIGN_JSON=lowpower/design.json CHECKS_DIR=build/lowpower/checks scripts/own_checks.sh $(lp_results) || status=1; \
+	$(MAKE) lp-clock-check || status=1; \
+	$(MAKE) lp-lockstep SOURCES_READY=1 || status=1; \
+	$(MAKE) check-views VIEWS_DIR=$(lp_views) || status=1; \
+	python3 scripts/compare_lef.py build/views/corsica_bpm.lef $(lp_views)/corsica_bpm.lef || status=1; \
+	exit $$status
