@@ -10,8 +10,8 @@ lp_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 	WORK_HOME=$(LP_WORK) LOWPOWER_SOURCE=$(LP_SOURCE)
 lp_signoff = signoff run signoff/corsica_bpm_low_power.toml
 
-.PHONY: lp-source lp-bench lp-function lp-synth lp-place lp-cts lp-route lp-finish lp-early lp-check-floorplan \
-	lp-check-placed lp-four-state
+.PHONY: lp-source lp-bench lp-function lp-synth lp-place lp-cts lp-route lp-finish lp-place-ci lp-early \
+	lp-check-floorplan lp-check-placed lp-four-state
 
 # Files whose content is unchanged keep their dates, so that the flow's
 # stages are not made again for nothing.
@@ -46,14 +46,19 @@ lp-route: lp-source
 lp-finish: lp-source
 	$(lp_orfs) finish
 
-lp-early: lp-place
-	$(lp_signoff) --early $(lp_results)/3_place.odb --out build/signoff/lp_early
+# CI's placement, a variant of its own without the setup repair
+LP_PLACED ?= $(LP_WORK)/results/ihp-sg13g2/corsica_bpm/lowpower_ci
+lp-place-ci: lp-source
+	$(lp_orfs) FLOW_VARIANT=lowpower_ci POST_DETAIL_PLACE_TCL=lowpower/place_ci.tcl place
 
-lp-check-placed: lp-place
-	RESULTS=$(lp_results) openroad -no_init -no_splash -exit -threads 2 flow/check_placed.tcl
+lp-early: lp-place-ci
+	$(lp_signoff) --early $(LP_PLACED)/3_place.odb --out build/signoff/lp_early
 
-lp-check-floorplan: lp-place
-	openroad -python -exit flow/check_floorplan.py --odb $(lp_results)/3_place.odb --netlist $(lp_results)/1_2_yosys.v
+lp-check-placed: lp-place-ci
+	RESULTS=$(LP_PLACED) openroad -no_init -no_splash -exit -threads 2 flow/check_placed.tcl
+
+lp-check-floorplan: lp-place-ci
+	openroad -python -exit flow/check_floorplan.py --odb $(LP_PLACED)/3_place.odb --netlist $(LP_PLACED)/1_2_yosys.v
 
 lp-four-state: lp-source
 	DESIGN_JSON=lowpower/design.json CHECKS_DIR=build/lowpower/checks scripts/four_state.sh
