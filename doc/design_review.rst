@@ -217,11 +217,12 @@ L4. With ``test_mode`` on the     serious   the 22 new gates take ``scan_en``, s
 new gates, scan capture loads               capture follows the functional enables    shifts); capture cycles open
 every bank and hides the enable             as release 1.1's multiplexers did
 decodes from test
-L5. The tree builder's latency    serious   the balancing is switched off in the      own check clock_check, seen to fail
-balancing puts 9 to 13 delay                flow, and a check after the tree counts   on release 1.1's routed database
-buffers in front of each SRAM               them and compares each SRAM clock with
-clock pin, and nothing checks               its read registers
-the schedule
+L5. The tree builder's latency    serious   a check after the tree counts them and    own check clock_check, seen to fail
+balancing puts 9 to 13 delay                compares each SRAM clock with its read    on release 1.1's routed database;
+buffers in front of each SRAM               registers; switching the balancing off    open
+clock pin, and nothing checks               left the gated flip-flops 1.5 ns late,
+the schedule                                so it stays on and the SRAM target is
+                                            open
 L6. Hold at the read registers    minor     the early bound is 1.7 ns, below the      sign-off hold at the fast corner;
 and setup at the SRAM inputs                kit's shortest clock to read data (1.84   own check clock_check
 under an early SRAM clock                   ns)
@@ -230,9 +231,9 @@ the multiplier operands, which              stay free; the multiplicands are gat
 ``operand_gate`` gates                      with their priority multiplexer
 L8. ``operand_gate`` duty given   minor     3/16 and once a pulse                     specification only
 as 4/16
-L9. Not every enable's source is  minor     the rule is that every functional         own check lockstep (reset runs)
-cleared by the reset (``gate``              enable is low in the cycle after the
-resets to 1)                                core reset
+L9. Not every enable's source is  minor     the rule is that every functional enable  own check lockstep (reset runs)
+cleared by the reset (``gate``              is low in the cycle after the core reset
+resets to 1)
 L10. Chains keep their order      minor     chains are stitched by placement and      own check scan_shift
 under a new placement                       their order differs from release 1.1's
 L11. The worst gating check is    minor     ``input_capture/stage_gate`` is named     sign-off setup in ``func``

@@ -607,7 +607,7 @@ Equality with release 1.1. With ``test_mode`` and ``scan_en`` low, every
 register of release 1.2 must hold release 1.1's value after every clock
 edge. An own check simulates both releases side by side on the
 testbench's stimulus and compares every register and every output in every
-cycle (README, section Own checks).
+cycle (README, section Release 1.2).
 
 Gating check. Each gate's enable is timed as a setup and hold check at the
 gate's clock pin in the ``func`` mode, from the cell's own timing, with
@@ -637,20 +637,25 @@ of ``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` trunk buffers and one
 
 The 14 SRAM clock pins may be clocked early, because the SRAM address,
 enable and write data paths have about 5 ns to spare, while the read data
-needs the whole cycle from the SRAM clock to the register at its pins. In
-release 1.1 the tree builder balanced the SRAM clock pins against the
-registers with 9 to 13 delay buffers each. Release 1.2 switches that
-balancing off (``-no_insertion_delay``), so no delay buffer stands in
-front of an SRAM clock pin. The builder has no way to schedule a sink
-early, so the SRAMs keep about release 1.1's clock arrival. A check after the tree (``lowpower/clock_check.tcl``) counts
-the balancing buffers on each SRAM clock path, which must be none, and
-compares each SRAM clock pin's latency at the slow corner with the
-earliest of its read registers. The pin must be clocked at most 0.25 ns
-after them (the setup uncertainty of ``clk``) and at most 1.7 ns before
-them, below the kit's shortest clock-to-read-data time of 1.84 ns at the
-fast corner, so that the read data holds at the registers. Hold at the
-SRAM inputs gains from an early clock and setup there loses, and both are
-timed with the rest at sign-off.
+needs the whole cycle from the SRAM clock to the register at its pins. The
+target is an SRAM clock pin with no balancing buffer on its path, clocked
+at most 0.25 ns (the setup uncertainty of ``clk``) after the earliest of
+its read registers and at most 1.7 ns before it, below the kit's shortest
+clock-to-read-data time of 1.84 ns at the fast corner, so that the read
+data holds at the registers. Hold at the SRAM inputs gains from an early
+clock and setup there loses, and both are timed with the rest at sign-off.
+A check after the tree (``lowpower/clock_check.tcl``) counts the
+balancing buffers and compares the latencies at the slow corner.
+
+The tree builder cannot meet that target yet. It balances the SRAM clock
+pins and the clock gates against the registers with chains of delay
+buffers, 9 to 13 in front of every SRAM clock pin in release 1.1. With the
+balancing switched off (``-no_insertion_delay``) no chain is built, but the
+gated flip-flops are then clocked up to 1.5 ns after the free ones, which
+costs more setup than the SRAMs gain. The SRAM pins share their branches
+of the tree with the gates, so the chains cannot simply be taken out
+after the tree either. Release 1.2 keeps the balancing, and the SRAM
+clock target stands open.
 
 Release 1.2 is a new place and route, not an ECO. Every clock buffer of
 release 1.1 is replaced and the gated flip-flops are clustered under their

@@ -14,15 +14,17 @@ export VERILOG_FILES = $(addprefix $(LOWPOWER_SOURCE)/,$(DESIGN_FILES))
 # workload run, 19.7 mW of it their own internal power. Leaves of at most 8
 # flip-flops within 60 um need no such drive, so the leaves are buf_4, the
 # trunk buf_8 and only the root buf_16, and the builder's dummy loads,
-# which balance by adding capacitance, are left out. The builder's balancing
-# of the SRAM clock pins against the registers is switched off, since it put
-# 9 to 13 delay buffers in front of every SRAM clock pin in release 1.1.
+# which balance by adding capacitance, are left out. The builder's latency
+# balancing stays on: without it (-no_insertion_delay) it left no delay
+# buffer in front of the SRAM clock pins, but clocked the gated flip-flops
+# up to 1.5 ns after the free ones (run record Release 1.2, power recovery,
+# section Run cts2).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) \
 	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
 	-buf_list "sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_16 \
-	-sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -no_insertion_delay
+	-sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 
 # the clock plan with release 1.2's gate count
 export PRE_CTS_TCL = lowpower/clock.tcl

@@ -154,3 +154,97 @@ reset is asserted (specification, section Clock gating (release 1.2)).
 With that patch all twelve runs passed::
 
     PASS lockstep: 366 registers (6994 bits), 8 SRAM macros, 8 output ports equal in 679996 clk and 289347 hclk cycles, 12 runs (...), 134 s
+
+Function of release 1.2
+-----------------------
+
+``make lp-function`` on the final patch (commit cb6e08f) passed: the
+bench in 12 of 12 runs with every result at latency 48 and interval 16,
+mutants 27 of 30 over all modules and 20 of 20 in control logic, and
+coverage of 99.73% of lines (1,114 of 1,117) and 98.79% of branches (409
+of 414). Release 1.1 had 28 of 30, 19 of 20, 99.73% and 98.83%. The
+uncovered lines and branches are release 1.1's own five places in
+``cordic.sv`` and ``reset_sync.sv``; the branch figure is lower because
+the 12 load conditions that became gate enables are no longer branches.
+
+Two of the three survivors are release 1.1's (a bit below the sign of a
+compare with zero in ``energy.sv``, and ``rotation.phase_first`` without a
+reset). The third is in a bank of release 1.2::
+
+    note: survivor 19 (all): .../build/lowpower/src/rtl/energy.sv:100: lookup.slope is never reset
+
+``slope`` reaches the outputs only through the index product, which the
+energy unit takes after ``lookup/copy_gate`` has loaded ``slope`` for the
+pulse, so no port shows the lost reset and no testbench run can catch it.
+The lockstep check compares the register itself, and on a copy with that
+mutant it failed in both runs made::
+
+    FAIL lockstep: lookup.slope differs in clk cycle 1 at 4.256 ns: release 1.1 'h000000, release 1.2 'h09af82
+
+The lockstep check is an own check, not a bench of the sign-off command,
+so the sign-off's mutant figure stays 27 of 30, one below release 1.1's.
+
+Run lp2: release 1.2's first place and route
+--------------------------------------------
+
+Run lp2 took the final patch through synthesis, floorplan and placement
+with release 1.0's scripts and the tree without balancing. The setup
+repair at placement ended far from release 1.0's -0.002 ns::
+
+    final |      17 |     598 |      646 |      0 |   440 |    +0.4% |   -0.831 |      -73.7 |      -15.8 |     55 | time_of_flight/product\[33\]$_DFF_PN0_/D
+
+It started at -1.515 ns with 262 failing endpoints, against -1.444 ns and
+178 in release 1.0. The product paths of the time-of-flight and energy
+units are deeper in lp2's netlist although their RTL is unchanged. Read on
+the synthesized netlists at the slow corner without wires, the worst slack
+into each unit is:
+
+=======================  ==============  ======  ========  ===========
+netlist                  time of flight  energy  CORDIC    calibration
+=======================  ==============  ======  ========  ===========
+release 1.0 (final5)     1.637           1.682   1.076     2.937
+release 1.1 (final7)     1.388           1.442   0.393     2.937
+release 1.2 (lp2)        0.841           0.997   1.195     2.937
+=======================  ==============  ======  ========  ===========
+
+On ``time_of_flight/product[34]`` release 1.2's netlist reaches the final
+adder through a longer chain of ``nor4`` carry cells than release 1.0's.
+This is the effect recorded in run place7: a unit maps differently when
+other units change. Synthesis with ABC's delay target set to 6.0 or 7.0 ns
+instead of the clock's 8.51 ns gave the same netlist cell for cell, since
+the flow's ABC script maps for delay without reading the target. After
+the tree the worst slack was -1.557 ns. Run lp2 was stopped in global
+route once run cts2 had shown the tree without balancing to be the worse
+one.
+
+Run cts2: the tree on release 1.2's placement
+---------------------------------------------
+
+The tree builder was run alone on lp2's placement, with and without its
+latency balancing, and read with placement parasitics at the slow corner
+for timing and at the typical corner with final7's workload activity for
+power. The activity is attached by name, so the gated flip-flops still
+carry a clock in every cycle here, and the power figures leave out the
+gates' saving.
+
+=================================  ============  =========  ============  ==========
+tree                               worst setup   TNS (ns)   clock (mW)    total (mW)
+                                   (ns)
+=================================  ============  =========  ============  ==========
+no balancing (lp2's setting)       -1.445        -128.3     15.0          72.3
+balancing, 132 delay buffers       -1.170        -68.1      18.2          75.5
+=================================  ============  =========  ============  ==========
+
+Without balancing the gated flip-flops were clocked up to 1.5 ns after the
+free ones (``lookup/res_amp`` at 4.18 ns, a write-data register at 2.63
+ns), and the worst path was an east output port behind
+``lookup/result_gate``. With balancing the worst path is the product path
+of the time-of-flight unit, as at placement. Release 1.2 keeps the
+balancing (run lp4).
+
+A script that took out the delay buffers feeding SRAM clock pins alone
+found 11 such buffers, in front of SRAM 5 and the gain table, which then
+came 1.05 to 1.31 ns and 0.83 ns early. The other SRAMs share their
+chains with clock gates, 13 to 21 buffers deep, so the script was not
+kept, and the SRAM clock target stands open (specification, section Clock
+tree (release 1.2)).
