@@ -2,7 +2,7 @@
 # usage: scripts/lockstep.sh [release 1.1 design.json] [release 1.2 design.json] [run ...|all]
 # a run is one set of bench plusargs, for example "+test=gaps"
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${CHECKS_DIR:-$root/build/checks}/lockstep
+work=$(realpath -m "${CHECKS_DIR:-$root/build/checks}")/lockstep
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 start=$SECONDS
 
