@@ -92,3 +92,7 @@ signoff-1.2: lp-source lp-finish
 	$(MAKE) check-views VIEWS_DIR=$(lp_views) || status=1; \
 	python3 scripts/compare_lef.py build/views/corsica_bpm.lef $(lp_views)/corsica_bpm.lef || status=1; \
 	exit $$status
+
+# release 1.2's layout with the clock gates and their subtrees highlighted
+doc/lowpower.png: $(lp_results)/6_final.odb lowpower/image.tcl
+	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit lowpower/image.tcl
