@@ -8,6 +8,14 @@ export FLOW_VARIANT = lowpower
 LOWPOWER_SOURCE ?= build/lowpower/src
 export VERILOG_FILES = $(addprefix $(LOWPOWER_SOURCE)/,$(DESIGN_FILES))
 
+# Pins of release 1.0. The chip's floorplan holds release 1.0's pin
+# positions and order, which the pin placer changes with a new placement
+# (run lp4's frozen check: 339 pins moved), so every pin is placed where
+# release 1.0 has it before the placer runs, and the placer finds none
+# left. The pin constraints of flow/pins.tcl are left out: with them and
+# every pin placed, the placer stops on an assertion.
+export PRE_IO_PLACEMENT_TCL = lowpower/release_pins.tcl
+
 # Clock tree of release 1.2 (specification, section Clock tree). Release
 # 1.1's tree was built of sg13g2_buf_16 alone, which the builder infers
 # when given no list: 1,670 of them took 29.6 mW of the 89.0 mW in the

@@ -96,3 +96,10 @@ signoff-1.2: lp-source lp-finish
 # release 1.2's layout with the clock gates and their subtrees highlighted
 doc/lowpower.png: $(lp_results)/6_final.odb lowpower/image.tcl
 	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit lowpower/image.tcl
+
+# release 1.0's pin placement, written from its routed database; the
+# committed file is what the flow reads
+.PHONY: lp-pins
+lp-pins:
+	PINS_ODB=build/flow/results/ihp-sg13g2/corsica_bpm/base/6_final.odb PINS_TCL=lowpower/release_pins.tcl \
+		PINS_SOURCE="release 1.0's routed database" openroad -no_init -no_splash -exit lowpower/write_pins.tcl

@@ -248,3 +248,43 @@ came 1.05 to 1.31 ns and 0.83 ns early. The other SRAMs share their
 chains with clock gates, 13 to 21 buffers deep, so the script was not
 kept, and the SRAM clock target stands open (specification, section Clock
 tree (release 1.2)).
+
+Run lp4: release 1.2's development run
+--------------------------------------
+
+Run lp4 took lp2's placement (final patch, commit cb6e08f) on through the
+tree with the builder's balancing (commit e1c73fe's settings), global
+route, detailed route and release 1.0's ECO rounds, to GDS, in 2 h 15 min
+at 8 threads with lp2's stages. Global route left no overflow and the
+detailed route no DRC violation. The clk tree holds 548 ``sg13g2_buf_4``
+leaves, 314 ``sg13g2_buf_8`` and 136 ``sg13g2_buf_16`` cells, 132 of them
+the builder's delay buffers, behind 53 clock gates::
+
+    [INFO FLW-0942] clk: 6539 flops, 14 SRAM clock pins, 53 clock gates
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 132 delay buffers
+
+Setup at the slow corner followed the deeper product paths through the
+flow and did not close:
+
+=====================================  ==========  ==========
+stage                                  setup (ns)  hold (ns)
+=====================================  ==========  ==========
+placement (lp2)                        -0.831      n/a
+tree, after repair                     -1.305      0.046
+global route, after repair             -2.135      -0.064
+detailed route, flow check             -1.239      -0.069
+ECO rounds, flow check                 -1.258      0.033
+=====================================  ==========  ==========
+
+``lowpower/clock_check.tcl`` on the routed database found 11 to 21
+balancing buffers in front of every SRAM clock pin, and the energy table
+and the B port of SRAM 2 clocked 0.40 and 0.31 ns after their read
+registers, so the SRAM clock target stays open.
+
+.. image:: ../doc/lowpower.png
+
+The picture is lp4's routed block, with the 53 clock gates and the 872
+buffers below them highlighted. Most of them stand east of the middle of
+the datapath band, among the time-of-flight and energy units, and the
+rest over the channel slices, the capture unit and the bus area.

@@ -55,9 +55,17 @@ final6    same, sign-off fe7d20e      final      0.090     0.0        0.053     
 bench6b   final6's netlist, cac0ebd   bench      n/a       n/a        n/a       n/a       n/a    n/a
 final7    1.1 ECO, bd8d355 clean      eco        0.091     n/a        0.054     0         0      n/a
 final7    same, sign-off cac0ebd      final      0.091     0.0        0.054     0         0      55.96%
+cts1      1.0 placement, tree trials  cts        n/a       n/a        n/a       n/a       n/a    n/a
+lp2       1.2, cb6e08f                placement  -0.831    -73.7      n/a       n/a       n/a    n/a
+lp2       same, tree, stopped in grt  cts        -1.557    n/a        n/a       n/a       n/a    n/a
+cts2      lp2's placement, two trees  cts        -1.170    -68.1      n/a       n/a       n/a    n/a
+lp4       lp2's placement, e1c73fe    cts        -1.305    n/a        0.046     n/a       n/a    n/a
+lp4       same                        grt        -2.135    -496.6     -0.064    0         n/a    n/a
+lp4       same                        route      -1.239    n/a        -0.069    n/a       n/a    n/a
+lp4       same                        eco        -1.258    n/a        0.033     0         0      n/a
 ========  ==========================  =========  ========  =========  ========  ========  =====  ==============
 
-Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, final2, final3, whose sign-off failed one SRAM load, final4, and final5, the release run from a clean clone), ``eco.rst`` (final6, release 1.1 as an ECO on release 1.0, whose sign-off failed one electrical item; bench6b, the routed netlist's bench of final6 with the result outputs sampled later; final7, release 1.1 signed off from a clean clone).
+Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, final2, final3, whose sign-off failed one SRAM load, final4, and final5, the release run from a clean clone), ``eco.rst`` (final6, release 1.1 as an ECO on release 1.0, whose sign-off failed one electrical item; bench6b, the routed netlist's bench of final6 with the result outputs sampled later; final7, release 1.1 signed off from a clean clone), ``lowpower.rst`` (release 1.2: release 1.1's power, the tree trials cts1 and cts2, lp2, the first place and route of release 1.2, stopped, and lp4, its development run).
 
 Sign-off figures are at its slow corner (1.08 V, 125 C, extraction at
 1.12 times the nominal capacitance). The flow's own figures use nominal
