@@ -288,3 +288,69 @@ The picture is lp4's routed block, with the 53 clock gates and the 872
 buffers below them highlighted. Most of them stand east of the middle of
 the datapath band, among the time-of-flight and energy units, and the
 rest over the channel slices, the capture unit and the bus area.
+
+Run lp4's sign-off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/corsica_bpm_low_power.toml -j 10`` ran on lp4's
+results in a clone of commit 82b852c whose ``build/`` also held release
+1.0's and 1.1's results from run final7, in 49 minutes::
+
+    FAIL  slack        41 of 42 items passed, 157 s
+            fail setup/func/slow_1p08V_125C: -1.2578 ns (at least 0), time_of_flight/multiplicand23[0]$_DFFE_PN0P_/Q to time_of_flight/product[33]$_DFF_PN0_/D; 52 of 13739 endpoints miss, by 18.18 ns in all
+    FAIL  frozen       1 of 3 items passed, 341 s
+            fail pins: 339 changes: adc_data[0] (was Metal3 0.0 349.76 0.72 349.96, is Metal3 0.0 348.08 0.72 348.28), ...
+            fail pin_order: 311 changes: adc_data[0] (was left edge after adc_data[40], is left edge after adc_data[28]), ...
+    PASS  power        4 of 4 items passed, 750 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF FAIL corsica_bpm-low_power (not signed off): 27 passed; failed: frozen, slack, record; not applicable: lock, rebuilt, levels, faults
+
+Every other check passed: the bench, gate-level bench (24 of 24),
+equivalence, LVS, DRC (0), antennas, routing, electrical (19 of 19), IR
+drop (0.050%), crossings, clocks, hold (0.033 ns at the fast corner), the
+mutants and coverage. The lock check read no lock outside the project
+folder, and ``record`` found no row for release 1.2. The worst setup path
+is the product path of run lp2. The pins had been placed by the pin
+placer from lp4's own placement; the flow now places them from release
+1.0's, as commit 2bbf313 describes.
+
+The power goal was met, at 68.08 mW against 88.98 mW:
+
+=========================  =================  =================
+group (mW)                 release 1.1,       release 1.2,
+                           run final7         run lp4
+=========================  =================  =================
+clock buffers              27.10              11.37
+delay buffers              1.29               2.82
+dummy loads                1.51               0
+clock gates                0.07               0.11
+flip-flops                 29.97              24.73
+combinational              12.96              12.95
+SRAMs (e)                  15.98              15.99
+leakage (e)                0.12               0.12
+total (e)                  88.98              68.08
+=========================  =================  =================
+
+=============================================  ============  ============
+unit, with its own clock buffers (mW)          release 1.1   release 1.2
+=============================================  ============  ============
+input capture                                  3.55          1.74
+averager                                       12.40         11.02
+delay line, logic                              5.22          5.41
+delay line, six SRAMs (e)                      15.38         15.38
+bus bridge, AHB slave and registers            2.28          1.98
+calibration and gain table (e)                 8.94          7.89
+CORDIC                                         11.96         10.46
+time of flight                                 6.12          2.91
+energy and energy table (e)                    5.08          2.31
+reset synchronizer and top level               1.17          1.15
+clock tree shared by several units             16.88         7.85
+=============================================  ============  ============
+
+The clock network fell from 29.96 to 14.30 mW, and the flip-flops from
+29.97 to 24.73 mW, most of it in the time-of-flight, energy and capture
+units, whose gated banks now take a clock edge about once in 31 cycles of
+the workload. The delay buffers grew from 53 to 132, since the builder
+balances 53 gates instead of 31. Not run on lp4: the routed netlist's
+bench, the own checks (scan shift, four-state, netlist latency), the views
+and their check, and the abstract comparison.
