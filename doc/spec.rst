@@ -647,15 +647,23 @@ clock and setup there loses, and both are timed with the rest at sign-off.
 A check after the tree (``lowpower/clock_check.tcl``) counts the
 balancing buffers and compares the latencies at the slow corner.
 
-The tree builder cannot meet that target yet. It balances the SRAM clock
-pins and the clock gates against the registers with chains of delay
-buffers, 9 to 13 in front of every SRAM clock pin in release 1.1. With the
+The tree builder does not build to that target. It balances the SRAM
+clock pins and the clock gates against the registers with chains of delay
+buffers, 9 to 13 in front of every SRAM clock pin in release 1.1, and
+clocks most SRAMs as late as their read registers or later. With the
 balancing switched off (``-no_insertion_delay``) no chain is built, but the
 gated flip-flops are then clocked up to 1.5 ns after the free ones, which
-costs more setup than the SRAMs gain. The SRAM pins share their branches
-of the tree with the gates, so the chains cannot simply be taken out
-after the tree either. Release 1.2 keeps the balancing, and the SRAM
-clock target stands open.
+costs more setup than the SRAMs gain. Release 1.2 keeps the balancing and
+moves the SRAM clock pins after the tree, before the timing repair
+(``lowpower/sram_clock.tcl``): for each SRAM, the pins are moved up the
+branch that clocks them, through its buffers towards the root but never
+past a clock gate, to the highest net whose clock arrives no more than
+1.0 ns before the earliest read register, within the fanout limit of 8.
+Buffers left with no load are removed. The 1.0 ns leaves 0.7 ns of the
+1.7 ns bound for the routed tree and the corners. Buffers that also clock
+other sinks stay, and the balancing buffers higher up the branch are
+counted by the check; with them the target of no balancing buffer on the
+path stays open.
 
 Release 1.2 is a new place and route, not an ECO. Every clock buffer of
 release 1.1 is replaced and the gated flip-flops are clustered under their

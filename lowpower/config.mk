@@ -8,6 +8,18 @@ export FLOW_VARIANT = lowpower
 LOWPOWER_SOURCE ?= build/lowpower/src
 export VERILOG_FILES = $(addprefix $(LOWPOWER_SOURCE)/,$(DESIGN_FILES))
 
+# Mapping. With release 1.0's delay script (ABC_AREA = 0) the patched RTL
+# mapped the time-of-flight and energy products 0.8 to 1.2 ns deeper than
+# release 1.0's own netlist, with their RTL unchanged, and run lp4 ended
+# 1.26 ns short at the slow corner. ABC's delay target does not reach that
+# script. The area script maps the same RTL with 0.79 to 2.80 ns of slack on
+# the time-of-flight products, 0.97 to 1.91 ns in the energy unit and 1.16
+# to 1.38 ns in the rotation unit (synthesized netlist, no wires, slow
+# corner), with 8.5% less cell area and 53,158 logic cells against 60,475;
+# placement then ended at +0.002 ns against -0.806 ns (run record Release
+# 1.2, power recovery, section Run lp5).
+export ABC_AREA = 1
+
 # Pins of release 1.0. The chip's floorplan holds release 1.0's pin
 # positions and order, which the pin placer changes with a new placement
 # (run lp4's frozen check: 339 pins moved), so every pin is placed where
@@ -36,3 +48,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # the clock plan with release 1.2's gate count
 export PRE_CTS_TCL = lowpower/clock.tcl
+
+# after the tree: the SRAM clock pins are moved up their branches to the
+# schedule of the specification (lowpower/sram_clock.tcl), then release
+# 1.0's repair after the tree runs
+export POST_CTS_TCL = lowpower/cts.tcl
