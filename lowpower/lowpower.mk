@@ -103,3 +103,9 @@ doc/lowpower.png: $(lp_results)/6_final.odb lowpower/image.tcl
 lp-pins:
 	PINS_ODB=build/flow/results/ihp-sg13g2/corsica_bpm/base/6_final.odb PINS_TCL=lowpower/release_pins.tcl \
 		PINS_SOURCE="release 1.0's routed database" openroad -no_init -no_splash -exit lowpower/write_pins.tcl
+
+# worst setup slack into each unit of release 1.2's synthesized netlist,
+# slow corner, no wires (used to compare mapping scripts)
+.PHONY: lp-synth-slack
+lp-synth-slack:
+	NETLIST=$(lp_results)/1_2_yosys.v sta -no_init -exit scripts/synth_slack.tcl
