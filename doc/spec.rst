@@ -452,6 +452,12 @@ buffering and the clock tree, and the 1.003 mm2 of SRAMs, over 53% gives
 the core, with its height rounded to four rows. The floorplan now fixes the
 outline at these figures, so that later RTL changes do not move it.
 
+Release 1.2 keeps this outline. Mapped with ABC's area script, its
+netlist has 17% less standard-cell area than with the delay script, so
+its placement fills 47.8% of the core instead of 53%. The utilization
+target stays open for release 1.2 (README, section Release 1.2), since
+only added cells would raise the figure on the fixed outline.
+
 The six delay-line SRAMs (685.49 x 219.77 um each) stand in two rows along
 the north and south core edges, starting at the west edge, with 40 um
 channels between neighbours. The south row holds SRAMs 0, 1 and 2 from west

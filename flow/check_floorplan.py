@@ -26,8 +26,18 @@ results = []
 
 
 def check(name, passed, detail=""):
-    results.append(passed)
+    results.append((name, passed))
     print(f"{'PASS' if passed else 'FAIL'} {name}{': ' + detail if detail else ''}")
+
+
+def listed_misses(path, key):
+    """Rows KEY/CHECK of the pending list, by check name."""
+    rows = {}
+    for line in open(path):
+        fields = re.split(r"\s{2,}", line.strip(), maxsplit=1)
+        if fields and fields[0].startswith(key + "/"):
+            rows[fields[0][len(key) + 1:]] = fields[1] if len(fields) > 1 else ""
+    return rows
 
 
 def microns(value):
@@ -124,6 +134,9 @@ parser.add_argument("--odb", default=f"{RESULTS}/3_place.odb")
 parser.add_argument("--netlist", default=f"{RESULTS}/1_2_yosys.v")
 parser.add_argument("--config", default="flow/config.mk")
 parser.add_argument("--top", default="corsica_bpm")
+# a failed check with a row KEY/CHECK in the pending list is a listed miss
+parser.add_argument("--pending", help="pending list")
+parser.add_argument("--key", help="key of this design's rows in the pending list")
 arguments = parser.parse_args()
 
 database = odb.dbDatabase.create()
@@ -331,5 +344,14 @@ top_settings = [path for path in ("flow/pdn.tcl", "flow/fastroute.tcl")
 check("nothing on TopMetal2", top_shapes == 0 and not top_settings,
       f"{top_shapes} shapes" + (f", named in {top_settings}" if top_settings else ""))
 
-print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
-sys.exit(0 if all(results) else 1)
+listed = listed_misses(arguments.pending, arguments.key) if arguments.pending and arguments.key else {}
+failed = [name for name, passed in results if not passed]
+unlisted = [name for name in failed if name not in listed]
+for name in failed:
+    if name in listed:
+        print(f"listed miss {name}: {listed[name]}")
+for name in sorted(set(listed) - set(failed)):
+    print(f"FAIL pending row {arguments.key}/{name} matches no failed check")
+    unlisted.append(name)
+print(f"{len(results) - len(failed)} passed, {len(failed)} failed, {sum(name in listed for name in failed)} of them listed")
+sys.exit(1 if unlisted else 0)

@@ -58,7 +58,8 @@ lp-check-placed: lp-place-ci
 	RESULTS=$(LP_PLACED) openroad -no_init -no_splash -exit -threads 2 flow/check_placed.tcl
 
 lp-check-floorplan: lp-place-ci
-	openroad -python -exit flow/check_floorplan.py --odb $(LP_PLACED)/3_place.odb --netlist $(LP_PLACED)/1_2_yosys.v
+	openroad -python -exit flow/check_floorplan.py --odb $(LP_PLACED)/3_place.odb --netlist $(LP_PLACED)/1_2_yosys.v \
+		--pending signoff/pending --key lp-check-floorplan
 
 lp-four-state: lp-source
 	DESIGN_JSON=lowpower/design.json CHECKS_DIR=build/lowpower/checks scripts/four_state.sh

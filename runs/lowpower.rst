@@ -354,3 +354,33 @@ the workload. The delay buffers grew from 53 to 132, since the builder
 balances 53 gates instead of 31. Not run on lp4: the routed netlist's
 bench, the own checks (scan shift, four-state, netlist latency), the views
 and their check, and the abstract comparison.
+
+Run lp5: area mapping and the SRAM clock schedule
+-------------------------------------------------
+
+Run lp4 missed setup on the product paths of the time-of-flight and energy
+units, whose RTL release 1.2 does not change. Three mappings of release
+1.2's RTL were compared on the synthesized netlist, at the slow corner
+with no wires and ideal clocks, by ``scripts/synth_slack.tcl`` (``make
+lp-synth-slack``), against the netlists of releases 1.0 and 1.1 read the
+same way. Calibration reads 2.676 ns and the delay line 1.171 ns in each
+of release 1.2's netlists.
+
+===================================  ==============  ======  ======  ==========  ============
+netlist                              time of flight  energy  CORDIC  area (um2)  logic cells
+===================================  ==============  ======  ======  ==========  ============
+release 1.0 (final5)                 1.637           1.682   1.076
+release 1.1 (final7)                 1.388           1.442   0.393
+release 1.2, lp4 (delay script)      0.841           0.997   1.195   1,972,783   60,475
+A: ``ABC_AREA = 1``                  2.846           1.958   1.427   1,805,221   53,158
+B: ``SYNTH_ARGS = -booth -noabc``    1.615           1.529   0.784   2,002,172
+C: A and B                           > 3             2.676   > 3     1,959,489   70,568
+===================================  ==============  ======  ======  ==========  ============
+
+The area is synthesis's chip area with the eight SRAMs (1,003,000 um2 of
+it). Netlist C passes every unit by more than 2.6 ns but holds 70,568 logic
+cells, over the 66,000 of the size limit, so it was not taken. Netlist A
+is the fastest within the limit and the smallest, and release 1.2 maps
+with ABC's area script (``lowpower/config.mk``). The flow's repair at
+placement then ended at +0.002 ns, against -0.806 ns in run lp4, and the
+detailed placement took 45 s instead of 15 minutes.
