@@ -184,6 +184,27 @@ mutant it failed in both runs made::
 The lockstep check is an own check, not a bench of the sign-off command,
 so the sign-off's mutant figure stays 27 of 30, one below release 1.1's.
 
+An extra bench of release 1.2's configuration,
+``lowpower/bench/reset_bypass_tb.sv``, drives the block with ``test_mode``
+high, where the core reset and the SRAM stop come straight from ``rst_n``,
+and checks at the ports and over the bus that results clear within 0.1 ns
+of ``rst_n`` falling and that a pulse two edges after the release is
+counted and captured, beside the six-edge synchronized reset in the
+``func`` mode. It failed on copies whose ``reset_sync`` ignores
+``test_mode`` (28 failures, first ``FAIL at 12864.800 ns: test mode:
+results ... just after rst_n fell, expected 0``) or releases the core
+reset one stage early. With it, the sign-off's coverage check read 411 of
+414 branches (99.28%) and 1,114 of 1,117 lines; the three uncovered
+branches are ``cordic.sv``'s case items beyond ``CORDIC_ITER`` = 12. The
+sign-off counts extra benches outside a release run only, so a release run
+reads the locked bench's 98.79%. The mutants stayed at 27 of 30 and 20 of
+20 with the same survivors, since no drawn mutant lies in the test-mode
+arms. The survivor ``lookup.slope`` was traced through every cycle that
+reads it: each read follows a ``copy_gate`` load within the same pulse,
+and a pulse that runs through a reset is never resumed, so no port shows
+the lost reset, and it stays a survivor that only the lockstep check
+catches.
+
 Run lp2: release 1.2's first place and route
 --------------------------------------------
 

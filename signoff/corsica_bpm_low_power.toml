@@ -16,6 +16,12 @@ start = "build/flow/results/ihp-sg13g2/corsica_bpm/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the chip's floorplan holds release 1.1's outline, pins and pin order, which are release 1.0's"
 
+# rst_n straight from the pin in test mode, which the main bench never drives
+[[extra_bench]]
+top = "reset_bypass_tb"
+files = ["lowpower/bench/reset_bypass_tb.sv"]
+plusargs = ["+test=reset_bypass"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
