@@ -88,8 +88,8 @@ SIGNOFF_JOBS ?= 10
 ROUTED_JOBS ?= 5
 # Releases 1.0, 1.1 and 1.2 are signed off one after the other. Each part
 # can also be made alone: signoff-1.1 takes release 1.0's routed database
-# from build/ as signoff-1.0 or an earlier make left it, and signoff-1.2
-# reads release 1.1's for its frozen check.
+# from build/ as signoff-1.0 or an earlier make left it, and so does
+# signoff-1.2 for its frozen check.
 signoff:
 	status=0; $(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \

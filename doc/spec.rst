@@ -678,7 +678,8 @@ keeps release 1.1's cells fixed cannot build them. The run starts from
 release 1.1's RTL with the gates added, and uses release 1.0's floorplan,
 pin and grid scripts, so that the outline, the pins and their order are
 those of releases 1.0 and 1.1, which the sign-off's frozen check compares
-with release 1.1's routed database.
+with release 1.0's routed database. Release 1.1 keeps release 1.0's
+outline, pins and pin order, as its abstract comparison shows.
 
 Power grid
 ----------

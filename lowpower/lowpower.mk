@@ -77,7 +77,7 @@ lp-clock-check:
 
 # sign-off of release 1.2: its views, the routed netlist's bench, the
 # command, the own checks, the views check and the abstract compared with
-# release 1.0's; the frozen check reads release 1.1's routed database
+# release 1.0's; the frozen check reads release 1.0's routed database
 lp_views = build/lowpower/views
 signoff-1.2: lp-source lp-finish
 	status=0; $(MAKE) views VIEWS_RESULTS=$(lp_results) VIEWS_DIR=$(lp_views) || status=1; \

@@ -10,11 +10,12 @@ gds = "build/flow/results/ihp-sg13g2/corsica_bpm/lowpower/6_final.gds"
 
 # release 1.2 is a new place and route of release 1.1's function; the chip's
 # floorplan holds release 1.0's outline, pins and pin order, which release
-# 1.1 kept
+# 1.1 keeps (release 1.1's abstract comparison), so release 1.2 is held to
+# release 1.0's routed database and does not wait for release 1.1's ECO
 [frozen]
-start = "build/flow/results/ihp-sg13g2/corsica_bpm/eco/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/corsica_bpm/base/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
-reason = "the chip's floorplan holds release 1.1's outline, pins and pin order, which are release 1.0's"
+reason = "the chip's floorplan holds release 1.0's outline, pins and pin order, which release 1.1 keeps"
 
 # rst_n straight from the pin in test mode, which the main bench never drives
 [[extra_bench]]

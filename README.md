@@ -270,8 +270,8 @@ and `make signoff-1.2` has not yet been run to its end:
   netlist's bench, then the own checks, the SRAM clock check (`make
   lp-clock-check`), the lockstep check (`make lp-lockstep`), the views
   check and the comparison of the abstract with release 1.0's. Its frozen
-  check reads release 1.1's routed database, so it follows
-  `signoff-1.1`. It has not been run to its end: run `lp4`'s flow and
+  check reads release 1.0's routed database, so it follows
+  `signoff-1.0` and can run beside `signoff-1.1`. It has not been run to its end: run `lp4`'s flow and
   its `signoff` run were made apart, and release 1.2 is not signed off.
 
 Each fails when any of its steps fails. `signoff` refuses `--record` and
