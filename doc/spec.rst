@@ -707,6 +707,9 @@ netlist holds 62,256 logic cells, buffers and ties aside (72,327 with them),
 and 6,265 flops, against the 66,000 logic cells that the locked size limit
 allows (run full1). The RTL of 867a4a7 and ea32209 synthesizes to 62,341
 logic cells and 6,616 flops (run place8, sign-off size check).
+Release 1.2 maps with ABC's area script and synthesizes to 53,158 logic
+cells, 56,373 with buffers and ties (sign-off size check), and its routed
+netlist holds 6,646 flip-flops (run lp5).
 
 RTL freeze
 ----------

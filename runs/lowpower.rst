@@ -303,12 +303,10 @@ balancing buffers in front of every SRAM clock pin, and the energy table
 and the B port of SRAM 2 clocked 0.40 and 0.31 ns after their read
 registers, so the SRAM clock target stays open.
 
-.. image:: ../doc/lowpower.png
-
-The picture is lp4's routed block, with the 53 clock gates and the 872
-buffers below them highlighted. Most of them stand east of the middle of
-the datapath band, among the time-of-flight and energy units, and the
-rest over the channel slices, the capture unit and the bus area.
+In lp4's routed block the 53 clock gates and the 872 buffers below them
+stood mostly east of the middle of the datapath band, among the
+time-of-flight and energy units, and the rest over the channel slices,
+the capture unit and the bus area.
 
 Run lp4's sign-off
 ~~~~~~~~~~~~~~~~~~
@@ -405,3 +403,98 @@ is the fastest within the limit and the smallest, and release 1.2 maps
 with ABC's area script (``lowpower/config.mk``). The flow's repair at
 placement then ended at +0.002 ns, against -0.806 ns in run lp4, and the
 detailed placement took 45 s instead of 15 minutes.
+
+Run lp5 then took netlist A through the whole flow in a clean clone of
+commit 72b036b, in 3 h 51 min at 8 threads beside release 1.0's flow on
+the same machine. The tree builder put in 109 delay buffers, against 132
+in run lp4, and the SRAM clock schedule of ``lowpower/sram_clock.tcl``
+moved every SRAM clock pin up its branch before the repair::
+
+    [INFO CTS-0036]  inserted 109 delay buffers
+    [INFO FLW-0980] lookup/energy_table/macro A_CLK: moved above 9 of 26 buffers, 6 removed, clocked at 2.807 ns (was 3.804), read registers at 3.686 ns, early by 0.879 ns
+    [INFO FLW-0980] samples/bank_sram\[0\].sram/macro A_CLK B_CLK: moved above 3 of 20 buffers, 0 removed, clocked at 3.200 ns (was 3.712), read registers at 3.684 ns, early by 0.484 ns
+    [INFO FLW-0980] SRAM clock pins moved: 14, balancing buffers removed: 27
+
+The hold repair after the tree then needed 1,184 buffers, against 1,612
+in a trial of the same placement without the schedule. Global route left
+no overflow (19.7% of the routing resources used, Metal2 at 39.6%).
+
+=====================================  ==========  ==========
+stage                                  setup (ns)  hold (ns)
+=====================================  ==========  ==========
+placement                              +0.002      n/a
+tree, after repair                     -0.025      0.048
+global route, after repair             -0.550      -0.248
+detailed route, flow check             +0.238      -0.356
+ECO rounds, flow check                 +0.225      0.040
+=====================================  ==========  ==========
+
+Setup at global route read 0.8 ns worse than after the tree, on the
+rotation unit's ``y`` registers (179 endpoints after repair), and 0.79 ns
+better again once the routed wires were extracted. The hold misses at
+global route were scan data pins (``SCD``) between banks under different
+clock gates, which the first ECO round repaired with 356 buffers. Two ECO
+rounds left no antenna violation and no slew or load miss. The flow
+counts six fanout misses that it leaves, each of eight loads or fewer
+besides antenna diodes. The routed block holds 67,256 cells besides the
+fill, 1,811 of them clock buffers behind 53 clock gates, and fills 50.2%
+of the core with the SRAMs.
+
+.. image:: ../doc/lowpower.png
+
+The picture is lp5's routed block, with the 53 clock gates and the 853
+buffers below them highlighted. They stand mostly in the east third,
+among the time-of-flight and energy units, whose banks load once an
+interval.
+
+Run lp5's sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make signoff-1.2 SIGNOFF_ARGS=--record`` ran in the same clone at
+commit 5cb2e00, whose changes since 72b036b touch no input of the flow,
+with release 1.0's flow results and views built there from the empty
+``build/``. It took 2 h 4 min beside a second sign-off run::
+
+    PASS  slack        42 of 42 items passed, 300 s
+    PASS  frozen       3 of 3 items passed, 824 s
+    PASS  power        4 of 4 items passed, 1381 s
+    PASS  drc          3 of 3 items passed, 5928 s
+    SIGNOFF PASS corsica_bpm-low_power: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Setup closed at +0.225 ns at the slow corner (+3.30 ns typical, +4.05 ns
+fast) and hold at 0.040 ns at the fast corner, in the func and shift
+modes. The frozen check found release 1.0's pins, pin order and outline,
+and the abstract comparison 418 pins with 606 shapes the same. The
+routed netlist's bench passed 18 of 18 runs at latency 48, three cases
+of them with slow and fast SDF delays. Scan shift through all eight
+chains, the four-state check, the netlist latency check, the physical
+check (50.23% utilization), the lockstep check and the views check
+passed. ``lowpower/clock_check.tcl`` failed, as listed, with 1 to 9
+balancing buffers in front of each SRAM clock pin, and every SRAM clocked
+0.97 to 1.49 ns before its read registers.
+
+The power goal was met at 63.66 mW:
+
+=========================  =================  =================
+group (mW)                 release 1.1,       release 1.2,
+                           run final7         run lp5
+=========================  =================  =================
+clock buffers              27.10              11.36
+delay buffers              1.29               1.94
+dummy loads                1.51               0
+clock gates                0.07               0.11
+flip-flops                 29.97              24.55
+combinational              12.96              9.59
+SRAMs (e)                  15.98              15.97
+leakage (e)                0.12               0.13
+total (e)                  88.98              63.66
+=========================  =================  =================
+
+Against run lp4 the logic fell by 3.4 mW with the smaller netlist, and
+the delay buffers by 0.9 mW with 84 of them left instead of 132. The
+release run (``signoff run signoff/corsica_bpm_low_power.toml --release``)
+was started on the same build beside the sign-off run. A first attempt
+was stopped by a memory guard at 2 GB free, after its power check; the
+second had not ended when this record was written, so release 1.2 has
+no release run. Release 1.0's sign-off run in this clone was stopped once
+its flow and views were built, and release 1.1 was not built there.

@@ -64,6 +64,12 @@ lp4       same                        grt        -2.135    -496.6     -0.064    
 lp4       same                        route      -1.239    n/a        -0.069    n/a       n/a    n/a
 lp4       same                        eco        -1.258    n/a        0.033     0         0      n/a
 lp4       same, sign-off 82b852c      final      -1.258    -18.2      0.033     0         0      54.67%
+lp5       72b036b, area mapping       placement  +0.002    n/a        n/a       n/a       n/a    n/a
+lp5       same, SRAM clock schedule   cts        -0.025    n/a        0.048     n/a       n/a    n/a
+lp5       same                        grt        -0.550    -36.9      -0.248    0         n/a    n/a
+lp5       same, routed, extracted     route      +0.238    n/a        -0.356    0         0      n/a
+lp5       same                        eco        +0.225    n/a        0.040     0         0      50.2%
+lp5       same, sign-off 5cb2e00      final      +0.225    0.0        0.040     0         0      50.2%
 ========  ==========================  =========  ========  =========  ========  ========  =====  ==============
 
 Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, final2, final3, whose sign-off failed one SRAM load, final4, and final5, the release run from a clean clone), ``eco.rst`` (final6, release 1.1 as an ECO on release 1.0, whose sign-off failed one electrical item; bench6b, the routed netlist's bench of final6 with the result outputs sampled later; final7, release 1.1 signed off from a clean clone), ``lowpower.rst`` (release 1.2: release 1.1's power, the tree trials cts1 and cts2, lp2, the first place and route of release 1.2, stopped, and lp4, its development run).

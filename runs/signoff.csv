@@ -33,3 +33,20 @@ corsica_bpm-eco,setup_slack_ns,0.090508
 corsica_bpm-eco,synth_cells,71231
 corsica_bpm-eco,timed_endpoints,39596
 corsica_bpm-eco,wire_length_um,4.06129e+06
+corsica_bpm-low_power,bench_latency_cycles,48
+corsica_bpm-low_power,bench_result_interval_cycles,16
+corsica_bpm-low_power,cell_area_um2,1.02627e+06
+corsica_bpm-low_power,core_area_um2,4.03962e+06
+corsica_bpm-low_power,die_area_um2,4.30207e+06
+corsica_bpm-low_power,die_aspect,2
+corsica_bpm-low_power,excepted_endpoints,1298
+corsica_bpm-low_power,exceptions,14
+corsica_bpm-low_power,hold_slack_ns,0.040119
+corsica_bpm-low_power,latency_spread_cycles,0
+corsica_bpm-low_power,max_delays_ns,23.51
+corsica_bpm-low_power,period_ns,8.51
+corsica_bpm-low_power,power_mw,63.661
+corsica_bpm-low_power,setup_slack_ns,0.224796
+corsica_bpm-low_power,synth_cells,56373
+corsica_bpm-low_power,timed_endpoints,39627
+corsica_bpm-low_power,wire_length_um,3.27726e+06

@@ -33,13 +33,17 @@ netlist's bench, the own checks, the views check), and `signoff run
 signoff/corsica_bpm.toml --release` on the same build gave SIGNOFF PASS
 (29 passed; runs/final.rst).
 
-**Release 1.2** (power recovery) is in development and is not signed off.
-It adds 22 clock gates to register banks that load once an interval or
-once a pulse, and rebuilds the clock tree of smaller buffers, as a new
-place and route from release 1.0's floorplan. Its development run `lp4`
-took 68.08 mW in the sign-off power check, within the 80.0 mW goal, but
-missed setup by about 1.3 ns at the slow corner and moved 339 pins, so
-`signoff` gave SIGNOFF FAIL (section Release 1.2 below).
+**Release 1.2** (power recovery) adds 22 clock gates to register banks
+that load once an interval or once a pulse, rebuilds the clock tree of
+smaller buffers and clocks the SRAMs early, as a new place and route from
+release 1.0's floorplan and pins. In run `lp5`, a clean clone with an
+empty `build/` (flow at 72b036b, `make signoff-1.2 SIGNOFF_ARGS=--record`
+at 5cb2e00), `signoff` gave SIGNOFF PASS (29 passed) at 63.66 mW in the
+workload run, against the goal of 80.0 mW and release 1.1's 88.98 mW,
+with +0.225 ns of setup at the slow corner. It is not yet released: its
+release run was not run to its end, release 1.0's and 1.1's sign-off
+runs were not repeated in that clone, and three items stay open (section
+Release 1.2 below).
 
 ![routed layout of release 1.1](doc/eco.png)
 
@@ -130,86 +134,111 @@ and hclk edge. `lowpower/clock_check.tcl` counts the balancing buffers in
 front of each SRAM clock pin and compares the pin's clock with that of its
 read registers, and fails on release 1.1's routed database.
 
-Run `lp4` took release 1.2's final patch from RTL to GDS (run record
-*Release 1.2, power recovery*, section Run lp4). `signoff run
-signoff/corsica_bpm_low_power.toml` on it, from a clone of commit
-82b852c with release 1.0's and 1.1's results in `build/`, gave SIGNOFF
-FAIL, 27 checks passed, `frozen` and `slack` failed and `record` found no
-row, as the pending list states. The power check passed:
+Run `lp4` missed setup by 1.26 ns on the product paths of the
+time-of-flight and energy units, which the flow's delay script mapped
+deeper for release 1.2's netlist than for release 1.0's, with their RTL
+unchanged (run record *Release 1.2, power recovery*, section Run lp4).
+Release 1.2 now maps with ABC's area script (`ABC_AREA = 1` in
+`lowpower/config.mk`), which gave 0.96 to 2.0 ns more slack on those paths
+in the synthesized netlist and 53,158 logic cells instead of 60,475, and
+the tree is followed by the SRAM clock schedule of `lowpower/sram_clock.tcl`,
+which moves each SRAM's clock pins up its branch to clock it 0.48 to 0.94
+ns before its read registers after the tree, and removed 27 balancing
+buffers. Run `lp5`
+took this through the flow in a clean clone of 72b036b and ended at
++0.225 ns setup and 0.040 ns hold in the flow's check (section Run lp5 of
+the run record). `make signoff-1.2 SIGNOFF_ARGS=--record` in the same
+clone then gave SIGNOFF PASS (29 passed; lock, rebuilt, levels, faults
+and record not applicable, since the clone has no lock to compare and
+the run wrote release 1.2's first figures), and passed the routed
+netlist's bench (18 of 18 runs), the own checks (scan shift through all
+eight chains, four-state, netlist latency of 48 cycles, utilization 50.23%
+routed), the lockstep check, the views check and the abstract comparison
+with release 1.0's. The target fails only in the SRAM clock check, as the
+pending list states. The lock was compared in the project's own folder
+(`signoff run ... --only lock`, 3 of 3 passed).
 
-| group | release 1.1, run final7 (mW) | release 1.2, run lp4 (mW) |
+| group | release 1.1, run final7 (mW) | release 1.2, run lp5 (mW) |
 |---|---|---|
-| clock buffers | 27.10 (1,455 cells, all buf_16) | 11.37 (1,742 cells) |
-| delay buffers | 1.29 (53) | 2.82 (132) |
+| clock buffers | 27.10 (1,455 cells, all buf_16) | 11.36 (1,729 cells) |
+| delay buffers | 1.29 (53) | 1.94 (84) |
 | dummy loads | 1.51 (282) | none |
 | clock gates | 0.07 (31) | 0.11 (53) |
-| flip-flops | 29.97 | 24.73 |
-| combinational | 12.96 | 12.95 |
-| SRAMs (estimate, the kit's SRAM Liberty) | 15.98 | 15.99 |
-| leakage | 0.12 | 0.12 |
-| total | 88.98 | 68.08 |
+| flip-flops | 29.97 | 24.55 |
+| combinational | 12.96 | 9.59 |
+| SRAMs (estimate, the kit's SRAM Liberty) | 15.98 | 15.97 |
+| leakage | 0.12 | 0.13 |
+| total | 88.98 | 63.66 |
 
 | unit, with the clock buffers that serve it alone (mW) | release 1.1 | release 1.2 |
 |---|---|---|
-| input capture | 3.55 | 1.74 |
-| averager | 12.40 | 11.02 |
-| delay line, logic | 5.22 | 5.41 |
-| delay line, six SRAMs (estimate) | 15.38 | 15.38 |
-| bus bridge, AHB slave and registers | 2.28 | 1.98 |
-| calibration and gain table | 8.94 | 7.89 |
-| CORDIC | 11.96 | 10.46 |
-| time of flight | 6.12 | 2.91 |
-| energy and energy table | 5.08 | 2.31 |
-| reset synchronizer and top level | 1.17 | 1.15 |
-| clock tree shared by several units | 16.88 | 7.85 |
+| input capture | 3.55 | 1.70 |
+| averager | 12.40 | 9.86 |
+| delay line, logic | 5.22 | 4.69 |
+| delay line, six SRAMs (estimate) | 15.38 | 15.37 |
+| bus bridge, AHB slave and registers | 2.28 | 2.08 |
+| calibration and gain table | 8.94 | 7.34 |
+| CORDIC | 11.96 | 9.50 |
+| time of flight | 6.12 | 2.74 |
+| energy and energy table | 5.08 | 1.93 |
+| reset synchronizer and top level | 1.17 | 0.75 |
+| clock tree shared by several units | 16.88 | 7.72 |
 
 The figures come from the power checks' instance tables, grouped by
-`scripts/power_breakdown.tcl` and `scripts/power_breakdown.py`.
+`scripts/power_breakdown.tcl` and `scripts/power_breakdown.py`. Of the
+25.3 mW saved, 16.6 mW is in the clock network (smaller buffers, no dummy
+loads, gated branches), 5.4 mW in the flip-flops of the gated banks and
+3.4 mW in the logic, which the area mapping made smaller.
 
-Release 1.2 is not signed off. Three causes stand open:
+Open for release 1.2:
 
-- Setup. The product paths of the time-of-flight and energy units map 0.7
-  to 0.8 ns deeper in synthesis than in release 1.0, with unchanged RTL,
-  and the flow, tuned on release 1.0's netlist, ends at about -1.3 ns.
-- Pins. The pin placer placed release 1.2's pins by its own placement,
-  so the frozen check found 339 pins moved and 311 out of order. The flow
-  now places every pin from `lowpower/release_pins.tcl`, written from
-  release 1.0's routed database, which the pin placement step was seen to
-  reproduce exactly, but no run has yet gone through with it.
-- SRAM clocks. The tree builder's balancing puts 11 to 21 delay buffers
-  in front of every SRAM clock pin, which the SRAM clock check fails.
-  Switching it off left the gated flip-flops 1.5 ns late.
+- SRAM clocks. The routed block clocks every SRAM 0.97 to 1.49 ns before
+  its read registers, but 1 to 9 of the tree builder's balancing buffers,
+  shared with clock gates and flip-flops, stay above each SRAM clock pin,
+  against the specification's target of none, so the SRAM clock check
+  fails (pending list).
+- Utilization. Release 1.2 keeps release 1.0's outline, sized for release
+  1.0's netlist, and its smaller netlist fills 47.8% of the core at CI's
+  placement and 50.2% routed, against 53% within 4 points. The
+  floorplan check lists the placement figure as a miss (pending list).
+- Mutants. 27 of 30, one below release 1.1's 28: the survivor
+  `lookup.slope` without its reset changes no output, since every read of
+  `slope` follows its load in the same pulse, and only the lockstep check
+  catches it. An extra bench of release 1.2's configuration
+  (`lowpower/bench/reset_bypass_tb.sv`) covers the test-mode reset bypass
+  and raises branch coverage to 411 of 414 outside a release run; a
+  release run counts the locked bench alone, 409 of 414 (98.79%, release
+  1.1 98.83%, whose 12 load conditions became gate enables).
 
 ## Targets and measured results
 
 Release 1.0's figures come from run `final5` (9dd73be), release 1.1's from
-run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from its
-development run `lp4` (RTL of cb6e08f, sign-off at 82b852c), which is not
-signed off.
+run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
+`lp5` (flow at 72b036b, sign-off at 5cb2e00).
 
-| target | specification | release 1.0, run final5 | release 1.1, run final7 | release 1.2, run lp4 |
+| target | specification | release 1.0, run final5 | release 1.1, run final7 | release 1.2, run lp5 |
 |---|---|---|---| --- |
-| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | met: +0.091 ns; +3.24 ns typical, +3.78 ns fast | missed: -1.258 ns, 52 endpoints; +2.36 ns typical, +3.84 ns fast |
-| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | release 1.0's placement | -0.831 ns (run lp2, same placement) |
-| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.054 ns fast, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.033 ns fast, 0.091 ns typical, 0.142 ns slow, func and shift |
+| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | met: +0.091 ns; +3.24 ns typical, +3.78 ns fast | met: WNS +0.225 ns; +3.30 ns typical, +4.05 ns fast |
+| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | release 1.0's placement | +0.002 ns |
+| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.054 ns fast, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.040 ns fast, 0.107 ns typical, 0.162 ns slow, func and shift |
 | fabric clock | 20 ns | met | met | met |
 | slew, load and fanout limits | the kit's and the SDC's | met, no violator | met, no violator | met, no violator |
 | a buffer between each port and the logic | sign-off's electrical check | met | met | met |
-| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL; every register equal to release 1.1's in every cycle (lockstep check) |
+| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist; every register equal to release 1.1's in every cycle (lockstep check) |
 | result interval | one set per 16 cycles | 16 cycles | 16 cycles | 16 cycles |
-| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist, three cases of it with slow and fast SDF delays | the same, with the new cases: RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs | RTL and gate-level bench 24 of 24; routed netlist's bench not run |
-| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | the patched RTL resynthesized: 61,555 logic cells, 71,231 with buffers and ties, 6,641 flops; the routed design is release 1.0's with the ECO's 555 gates and 25 flops added | 60,475 logic cells, 6,641 flops |
-| die and pins | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | release 1.0's outline, pins and pin order (frozen check, abstract comparison) | outline met; pins moved (339) and out of order (311), fixed in the flow, not yet run |
+| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist, three cases of it with slow and fast SDF delays | the same, with the new cases: RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs | RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs (three cases with slow and fast SDF delays) |
+| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | the patched RTL resynthesized: 61,555 logic cells, 71,231 with buffers and ties, 6,641 flops; the routed design is release 1.0's with the ECO's 555 gates and 25 flops added | 53,158 logic cells, 56,373 with buffers and ties, 6,646 flops |
+| die and pins | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | release 1.0's outline, pins and pin order (frozen check, abstract comparison) | release 1.0's outline, pins and pin order (frozen check against release 1.0's routed database) |
 | ECO size | goals of the ECO configuration | n/a | 661 cells added, 346 removed, none of release 1.0 moved or resized, 2,376 nets rerouted | n/a (new place and route) |
-| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | 55.96% | 54.67% |
+| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | 55.96% | 50.2% routed; 47.8% at CI's placement, a listed miss |
 | routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | as specified; no TopMetal2 shape | as specified |
-| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | 0.061% (0.73 mV) | 0.050% (0.60 mV) |
+| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | 0.061% (0.73 mV) | 0.051% (0.61 mV) |
 | DRC, antennas, routing | clean | 0 violations | 0 violations | 0 violations |
-| power | release 1.2: at most 80.0 mW in the workload run | 88.7 mW in the workload run (clock tree 29.8 mW) | 89.0 mW in the workload run (clock tree 30.0 mW) | 68.08 mW in the workload run (clock network 14.30 mW), goal at most 80.0 mW |
-| LVS, equivalence, crossings, gate-level bench | clean | passed | passed; equivalence against the resynthesized patched RTL | passed |
-| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | 8 chains (932, 932, 931, 932, 954, 931 and 932 on clk, 104 on hclk) shifted on the routed netlist | 8 chains stitched (935, 934 x 6 on clk, 104 on hclk at placement); own scan check not run |
+| power | release 1.2: at most 80.0 mW in the workload run | 88.7 mW in the workload run (clock tree 29.8 mW) | 89.0 mW in the workload run (clock tree 30.0 mW) | 63.66 mW in the workload run (clock network 13.42 mW), goal at most 80.0 mW |
+| LVS, equivalence, crossings, gate-level bench | clean | passed | passed; equivalence against the resynthesized patched RTL | passed; equivalence against the patched RTL |
+| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | 8 chains (932, 932, 931, 932, 954, 931 and 932 on clk, 104 on hclk) shifted on the routed netlist | 8 chains (935, 935, 934, 934, 934, 935 and 935 flops on clk, 104 on hclk) shifted on the routed netlist |
 | mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | 28 of 30 (93%), 19 of 20 (95%), the same three survivors | 27 of 30 (90%), 20 of 20 (100%) |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches | 99.73% lines, 98.79% branches |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches | 99.73% lines, 98.79% branches on the locked bench; 99.28% branches with the extra bench |
 
 ## Using the repository
 
@@ -237,10 +266,11 @@ check-placed` still run them. The dry run of
 2bbf313 took 875 s beside a sign-off run.
 
 `make signoff` signs off the three releases from a clean `build/`, as
-three targets whose results carry over in `build/`. Measured, the first two
-take about six hours (4 h 20 min in run `final5`, then 54 and 50 minutes in
-run `final7`), with each release run after them, so they were run apart,
-and `make signoff-1.2` has not yet been run to its end:
+three targets whose results carry over in `build/`. Measured one at a
+time they take about ten hours (4 h 20 min in run `final5`, 54 and 50
+minutes in run `final7`, about 6 hours in run `lp5`), more than one
+session, so they are run apart. Release 1.2's flow can run beside
+release 1.0's, and `signoff-1.2` beside `signoff-1.1`, as in run `lp5`:
 
 - `make signoff-1.0` builds release 1.0's flow to GDS, writes the
   hand-off views (`make views`), runs `signoff` on
@@ -271,8 +301,14 @@ and `make signoff-1.2` has not yet been run to its end:
   lp-clock-check`), the lockstep check (`make lp-lockstep`), the views
   check and the comparison of the abstract with release 1.0's. Its frozen
   check reads release 1.0's routed database, so it follows
-  `signoff-1.0` and can run beside `signoff-1.1`. It has not been run to its end: run `lp4`'s flow and
-  its `signoff` run were made apart, and release 1.2 is not signed off.
+  `signoff-1.0` and can run beside `signoff-1.1`. In run `lp5`, a clean
+  clone, `make lp-finish` took 3 h 51 min at 8 threads beside release
+  1.0's flow, and the rest of `make signoff-1.2` 2 h 4 min beside a
+  second sign-off run: the views 5 minutes, `signoff` at 10 jobs 1 h 39
+  min beside the routed bench at 5 processes (41 minutes), and the own
+  checks, the SRAM clock check, the lockstep check, the views check and
+  the abstract comparison 20 minutes. It exited with an error because the
+  SRAM clock check fails, as listed.
 
 Each fails when any of its steps fails. `signoff` refuses `--record` and
 `--release` in one run, so each release run is a second command on the
@@ -326,21 +362,14 @@ C5.1 to C5.3 and E1 to E10, and the repository's `rtl/` stays release
 
 ## Open items
 
-- Release 1.2 is not signed off (section Release 1.2). Its setup misses
-  by about 1.3 ns at the slow corner, because synthesis maps the product
-  paths of the time-of-flight and energy units 0.7 to 0.8 ns deeper than
-  in release 1.0 with unchanged RTL; ABC's delay target was tried and
-  changes nothing, since the flow's ABC script does not read it. Its pins
-  are now placed from release 1.0's, which no full run has yet tested.
-  The tree builder keeps 11 to 21 delay buffers in front of every SRAM
-  clock pin, which `lowpower/clock_check.tcl` fails. `make signoff` with
-  release 1.2 has not been run.
-- Release 1.2's mutant figure is 27 of 30, one below release 1.1's 28:
-  the new survivor, `lookup.slope` without its reset, changes no output
-  because every pulse loads `slope` before a result uses it, and only the
-  lockstep check, which compares registers, catches it. Its branch
-  coverage is 98.79% against 98.83%, with the same five branches
-  uncovered, because 12 load conditions became gate enables.
+- Release 1.2's open items are listed in section Release 1.2: the SRAM
+  clock target of no balancing buffer, the utilization on release 1.0's
+  outline, and the mutant figure one below release 1.1's.
+- Release 1.1 was not signed off again in release 1.2's clean clone, and
+  release 1.0's sign-off run there was stopped once its flow and views were
+  built, to give release 1.2's sign-off the machine. Release 1.0's flow
+  repeated run final5's figures (setup +0.091 ns, hold 0.053 ns in the
+  flow's check).
 - Release 1.2's power figures rest on the workload run at the typical
   corner; the SRAMs' 16 mW comes from the kit's SRAM Liberty and is an
   estimate, and the activity has no glitches, since it comes from a run
