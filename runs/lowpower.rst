@@ -492,9 +492,15 @@ total (e)                  88.98              63.66
 
 Against run lp4 the logic fell by 3.4 mW with the smaller netlist, and
 the delay buffers by 0.9 mW with 84 of them left instead of 132. The
-release run (``signoff run signoff/corsica_bpm_low_power.toml --release``)
-was started on the same build beside the sign-off run. A first attempt
-was stopped by a memory guard at 2 GB free, after its power check; the
-second had not ended when this record was written, so release 1.2 has
-no release run. Release 1.0's sign-off run in this clone was stopped once
-its flow and views were built, and release 1.1 was not built there.
+release run on the same build, ``signoff run
+signoff/corsica_bpm_low_power.toml --release``, ran beside the sign-off
+run. A first attempt was stopped by a memory guard at 2 GB free after its
+power check. The second passed in 76 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS corsica_bpm-low_power: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+It notes that the kit's extra DRC rules were not run, since the release
+has over 10,000 cells; the sign-off run had run and passed them. Release
+1.0's sign-off run in this clone was stopped once its flow and views were
+built, and release 1.1 was not built there.

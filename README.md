@@ -40,10 +40,11 @@ release 1.0's floorplan and pins. In run `lp5`, a clean clone with an
 empty `build/` (flow at 72b036b, `make signoff-1.2 SIGNOFF_ARGS=--record`
 at 5cb2e00), `signoff` gave SIGNOFF PASS (29 passed) at 63.66 mW in the
 workload run, against the goal of 80.0 mW and release 1.1's 88.98 mW,
-with +0.225 ns of setup at the slow corner. It is not yet released: its
-release run was not run to its end, release 1.0's and 1.1's sign-off
-runs were not repeated in that clone, and three items stay open (section
-Release 1.2 below).
+with +0.225 ns of setup at the slow corner, and `signoff run
+signoff/corsica_bpm_low_power.toml --release` on the same build gave
+SIGNOFF PASS (30 passed). Release 1.0's and 1.1's sign-off runs were not
+repeated in that clone, so the three-release `make signoff` has not run
+to its end, and three items stay open (section Release 1.2 below).
 
 ![routed layout of release 1.1](doc/eco.png)
 
@@ -155,8 +156,12 @@ netlist's bench (18 of 18 runs), the own checks (scan shift through all
 eight chains, four-state, netlist latency of 48 cycles, utilization 50.23%
 routed), the lockstep check, the views check and the abstract comparison
 with release 1.0's. The target fails only in the SRAM clock check, as the
-pending list states. The lock was compared in the project's own folder
-(`signoff run ... --only lock`, 3 of 3 passed).
+pending list states. The release run on the same build, started
+beside it at 5cb2e00, gave SIGNOFF PASS (30 passed, `record` 19 of 19
+against the figures just recorded) in 76 minutes. It ran the kit's main
+DRC deck without its extra rules, which it leaves out above 10,000 cells;
+the sign-off run had passed them. The lock was compared in the project's
+own folder (`signoff run ... --only lock`, 3 of 3 passed).
 
 | group | release 1.1, run final7 (mW) | release 1.2, run lp5 (mW) |
 |---|---|---|
@@ -262,8 +267,12 @@ the floorplan check and the placed-design check on it, and the four-state
 simulation of release 1.2's RTL. CI no longer runs the mutants and
 coverage of releases 1.0 and 1.1, nor their flows; `make function`, `make
 eco-function`, `make early`, `make check-floorplan` and `make
-check-placed` still run them. The dry run of
-2bbf313 took 875 s beside a sign-off run.
+check-placed` still run them. Release 1.2's floorplan check reports its
+utilization item as a listed miss (`signoff/pending`, key
+`lp-check-floorplan/utilization`), and fails on any failed item without
+such a row and on a row that matches no failed item. The dry run of
+5cb2e00 from a clean clone with an empty HOME passed in 1,285 s beside a
+sign-off run.
 
 `make signoff` signs off the three releases from a clean `build/`, as
 three targets whose results carry over in `build/`. Measured one at a
