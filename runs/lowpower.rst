@@ -504,3 +504,107 @@ It notes that the kit's extra DRC rules were not run, since the release
 has over 10,000 cells; the sign-off run had run and passed them. Release
 1.0's sign-off run in this clone was stopped once its flow and views were
 built, and release 1.1 was not built there.
+
+Run three1: the three releases from one empty build
+---------------------------------------------------
+
+Run three1 is the sequence of ``make signoff`` that the release needs:
+one clean clone whose ``build/`` started empty, at commit 72b036b for the
+flows, and the three make targets and three release runs on that one
+build. Release 1.2's part of it is run lp5 above. No flow input changed
+between 72b036b and 1a595aa, the commit of the later steps (its diff
+touches no RTL, constraint or flow script), and make found each earlier
+stage up to date. Times are wall clock on this machine (15 cores, 47 GB).
+
+====================================  ========  ===============================  ============================
+step                                  commit    time, load                       verdict
+====================================  ========  ===============================  ============================
+release 1.0 flow to GDS and views     72b036b   3 h 51 min at 8 threads,         flow check +0.091 ns setup,
+                                                beside ``make lp-finish``        0.053 ns hold
+``make signoff-1.2``, with --record   5cb2e00   2 h 4 min (run lp5)              SIGNOFF PASS, 29 passed;
+                                                                                 exit 2 on the SRAM clock
+                                                                                 check (listed)
+release 1.2 release run               5cb2e00   76 min                           SIGNOFF PASS, 30 passed
+``make signoff-1.0``, 7 jobs          1a595aa   2 h 15 min after its flow,       SIGNOFF FAIL, 28 passed,
+                                                beside ``make signoff-1.1``      ``rtl`` failed; every other
+                                                                                 step passed; exit 2
+``make signoff-1.1``, 7 jobs          1a595aa   3 h 46 min, beside release       ECO to GDS, routed bench,
+                                                1.0's sign-off and release run   own checks, views check and
+                                                                                 abstract comparison passed;
+                                                                                 ``signoff`` killed; exit 2
+release 1.0 release run, 7 jobs       1a595aa   65 min, beside release 1.1's     SIGNOFF PASS, 29 passed
+                                                sign-off
+release 1.1 release run, 7 jobs       1a595aa   57 min, beside release 1.0's     SIGNOFF PASS, 30 passed
+                                                release run
+release 1.0 sign-off run, 10 jobs     1a595aa   80 min, alone                    SIGNOFF PASS, 29 passed
+release 1.1 sign-off run, 10 jobs     1a595aa   73 min, alone                    SIGNOFF PASS, 30 passed
+====================================  ========  ===============================  ============================
+
+The release 1.0 flow was the first part of ``make signoff-1.0``, stopped
+once its views were written to give release 1.2's sign-off the machine;
+the make targets at 1a595aa ran with ``SIGNOFF_JOBS=7 ROUTED_JOBS=3``.
+
+Release 1.0's failed ``rtl`` item in ``make signoff-1.0``::
+
+    FAIL  rtl          5 of 6 items passed, 6389 s
+            fail registers: 724 of 6843 registers' next states differ from the RTL: rotation.dividend, averager.slice[0].channel_slice.updated[0], ... and 719 more
+            note: 159 registers of the RTL have no partner: phase_slot[0], phase_slot[1], phase_slot[2], rotation.y[28], rotation.y[29] and 154 more
+            note: 35 registers of the final netlist have no partner: averager.leaving_valid$_DFF_PN0__clone1, ... and 30 more
+
+Its points list named ``rotation.dividend`` as differing, 723 registers
+as unmatched and 268 as undecided. Among the RTL registers without a
+partner is ``input_capture.pulse_start``, which synthesis merged into
+``input_capture.slice_restart``: both load ``sample_start`` on ``clk``
+with a reset to 0 (``rtl/capture.sv``), and the netlist holds only
+``slice_restart``. A temporal induction in Yosys on ``rtl/capture.sv``
+(``sat -tempinduct -prove pulse_start slice_restart -set-init-zero``)
+proved the two equal in every cycle from reset, and the same proof of
+``pulse_start`` against ``slice_outgoing`` failed with a counterexample,
+so the merge is sound. The release run on the same netlist, started 30
+minutes later, passed ``rtl`` (7 of 7 items, 203 of 22,755 compare points
+on random cycles), and so did the sign-off run made alone in this
+session::
+
+    PASS  rtl          7 of 7 items passed, 2451 s
+            note: not a full proof: 203 of 22755 compare points rest on 20000 random cycles (calibration.scaled_i[11], calibration.scaled_i[14], calibration.scaled_i[15] and 200 more)
+    SIGNOFF PASS corsica_bpm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The failing run was the only one of the three that shared the machine
+with three heavy jobs (release 1.1's ECO flow and two sign-off runs), and
+its ``rtl`` check took 6,389 s against 2,451 s alone. Its cause was not
+found: the same command gave two verdicts on one netlist, and the failure
+was not repeated. It is listed as an open weakness.
+
+Release 1.1's ``signoff`` inside ``make signoff-1.1`` stopped after its
+power check with ``Killed`` in the log and no verdict: the kernel log
+shows its out-of-memory killer, invoked from a Magic process, ending a
+python3 process of 9 GB while three heavy jobs shared the machine. Its ECO was rebuilt to GDS from
+release 1.0's routed database in the same build, and repeated run
+final7's figures: scan chains of 932, 932, 931, 932, 954, 931, 932 and
+104 flops, setup +0.091 ns and hold 0.054 ns, power 88.98 mW, utilization
+55.96%. The routed netlist's bench passed 18 of 18 runs (4,666 s at 3
+processes), the own checks, the views check and the abstract comparison
+(418 pins with 606 shapes the same) passed. The sign-off runs of
+releases 1.0 and 1.1 were then made again alone, one after the other,
+at 10 jobs. The lesson is in the runs' own numbers: two sign-off runs
+side by side reach about 45 GB of the machine's 47 GB, and one alone
+peaked at 29 GB.
+
+Release 1.1's sign-off run, made alone after release 1.0's::
+
+    PASS  frozen       3 of 3 items passed, 376 s
+    PASS  rtl          7 of 7 items passed, 2199 s
+    PASS  drc          3 of 3 items passed, 4354 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS corsica_bpm-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Both runs repeat the recorded figures: release 1.0 at +0.091 ns setup,
+0.053 ns hold and 88.71 mW, release 1.1 at +0.091 ns, 0.054 ns and
+88.98 mW, each within the record check's 2% of runs/signoff.csv (19 of
+19 items). The machine's memory in use peaked at 29 GB during release
+1.0's run and 30 GB during release 1.1's. Each of the three releases now
+has a sign-off run and a release run with SIGNOFF PASS on the one build
+that started empty, beside its routed netlist's bench, own checks, views
+check and, for releases 1.1 and 1.2, the abstract comparison with
+release 1.0's; ``make signoff-1.2`` exits with an error on the SRAM clock
+check alone, which the pending list names.

@@ -42,9 +42,14 @@ at 5cb2e00), `signoff` gave SIGNOFF PASS (29 passed) at 63.66 mW in the
 workload run, against the goal of 80.0 mW and release 1.1's 88.98 mW,
 with +0.225 ns of setup at the slow corner, and `signoff run
 signoff/corsica_bpm_low_power.toml --release` on the same build gave
-SIGNOFF PASS (30 passed). Release 1.0's and 1.1's sign-off runs were not
-repeated in that clone, so the three-release `make signoff` has not run
-to its end, and three items stay open (section Release 1.2 below).
+SIGNOFF PASS (30 passed). In the same clone and `build/` (run `three1`,
+at 1a595aa, no flow input changed), release 1.0 and release 1.1 were
+then rebuilt and signed off: `signoff` gave SIGNOFF PASS for release 1.0
+(29 passed) and release 1.1 (30 passed), and their release runs
+gave SIGNOFF PASS (29 and 30 passed), so all three releases are signed
+off from one empty `build/` (run record *Release 1.2, power recovery*,
+section Run three1). Three items of release 1.2 stay open (section
+Release 1.2 below).
 
 ![routed layout of release 1.1](doc/eco.png)
 
@@ -319,6 +324,19 @@ release 1.0's, and `signoff-1.2` beside `signoff-1.1`, as in run `lp5`:
   the abstract comparison 20 minutes. It exited with an error because the
   SRAM clock check fails, as listed.
 
+In run `three1`, one clean clone whose `build/` started empty (run record
+*Release 1.2, power recovery*, section Run three1), release 1.0's flow
+took 3 h 51 min at 8 threads beside release 1.2's `make lp-finish` (3 h
+51 min). Then `make signoff-1.2` took 2 h 4 min, the rest of `make
+signoff-1.0` 2 h 15 min beside `make signoff-1.1` (3 h 46 min with the
+ECO to GDS), and the release runs 76, 65 and 57 minutes. `signoff` made
+alone at 10 jobs took 80 minutes for release 1.0 and 73 minutes for
+release 1.1. Two sign-off runs side by side take about 45 GB of this
+machine's 47 GB. With three heavy jobs at once, the kernel's
+out-of-memory killer stopped release 1.1's sign-off inside `make
+signoff-1.1`, and release 1.0's failed its `rtl` check once (section Open
+items).
+
 Each fails when any of its steps fails. `signoff` refuses `--record` and
 `--release` in one run, so each release run is a second command on the
 same build:
@@ -374,11 +392,15 @@ C5.1 to C5.3 and E1 to E10, and the repository's `rtl/` stays release
 - Release 1.2's open items are listed in section Release 1.2: the SRAM
   clock target of no balancing buffer, the utilization on release 1.0's
   outline, and the mutant figure one below release 1.1's.
-- Release 1.1 was not signed off again in release 1.2's clean clone, and
-  release 1.0's sign-off run there was stopped once its flow and views were
-  built, to give release 1.2's sign-off the machine. Release 1.0's flow
-  repeated run final5's figures (setup +0.091 ns, hold 0.053 ns in the
-  flow's check).
+- In run `three1`, release 1.0's `signoff` inside `make signoff-1.0` failed
+  its `rtl` check once (724 of 6,843 registers reported as differing;
+  among the RTL registers it left without a partner is
+  `input_capture.pulse_start`, which synthesis merged into
+  `slice_restart`), while three heavy jobs shared the machine. The release run on the same netlist and a
+  second sign-off run made alone passed `rtl` (7 of 7 items). A Yosys
+  induction on `rtl/capture.sv` proves that merge sound. The cause of the
+  two verdicts was not found; sign-off runs are made one or two at a
+  time since.
 - Release 1.2's power figures rest on the workload run at the typical
   corner; the SRAMs' 16 mW comes from the kit's SRAM Liberty and is an
   estimate, and the activity has no glitches, since it comes from a run
