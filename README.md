@@ -276,8 +276,8 @@ check-placed` still run them. Release 1.2's floorplan check reports its
 utilization item as a listed miss (`signoff/pending`, key
 `lp-check-floorplan/utilization`), and fails on any failed item without
 such a row and on a row that matches no failed item. The dry run of
-5cb2e00 from a clean clone with an empty HOME passed in 1,285 s beside a
-sign-off run.
+0371f26 from a clean clone with an empty HOME passed in 1,257 s with
+nothing else running (5cb2e00's took 1,285 s beside a sign-off run).
 
 `make signoff` signs off the three releases from a clean `build/`, as
 three targets whose results carry over in `build/`. Measured one at a
