@@ -51,7 +51,8 @@ four-state:
 
 # continuous integration: the model tests and cases of releases 1.0 and
 # 1.1, the benches of releases 1.0 and 1.1, release 1.2's function checks,
-# and beside them release 1.2's flow up to the placed design with its checks
+# and beside them release 1.3's flow up to the placed design with its checks
+# (release 1.3's RTL is release 1.2's)
 ci: check-cases model-test eco-check-cases eco-model-test lp-source
 	$(MAKE) -j 2 ci-function ci-layout SOURCES_READY=1
 
@@ -60,7 +61,7 @@ ci-function: bench
 	$(MAKE) lp-function
 	$(MAKE) lp-lockstep
 
-ci-layout: lp-early lp-check-floorplan lp-check-placed lp-four-state
+ci-layout: compact-early compact-check-floorplan compact-check-placed lp-four-state
 
 # layout picture of the placed design for the documents
 doc/placed.png: $(results)/3_place.odb flow/image.tcl
@@ -86,14 +87,16 @@ SIGNOFF_JOBS ?= 10
 # The hand-off views come first, and the routed netlist's bench runs on their
 # SPEF beside the sign-off run, which takes the other cores.
 ROUTED_JOBS ?= 5
-# Releases 1.0, 1.1 and 1.2 are signed off one after the other. Each part
+# Releases 1.0, 1.1, 1.2 and 1.3 are signed off one after the other. Each part
 # can also be made alone: signoff-1.1 takes release 1.0's routed database
 # from build/ as signoff-1.0 or an earlier make left it, and so does
-# signoff-1.2 for its frozen check.
+# signoff-1.2 and signoff-1.3 for their frozen checks, and signoff-1.3 takes
+# release 1.0's views for its abstract comparison.
 signoff:
 	status=0; $(MAKE) signoff-1.0 || status=1; \
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
+	$(MAKE) signoff-1.3 || status=1; \
 	exit $$status
 
 signoff-1.0: finish
@@ -193,3 +196,4 @@ signoff-1.1: eco-source eco-finish
 	python3 scripts/compare_lef.py build/views/corsica_bpm.lef $(eco_views)/corsica_bpm.lef || status=1; \
 	exit $$status
 include lowpower/lowpower.mk
+include compact/compact.mk

@@ -30,6 +30,14 @@ Clock tree (release 1.2)) was reviewed from the specification, release
 the RTL was written, and rows L1 to L13 are the faults found, each with
 the fix that the specification now states.
 
+Release 1.3 places release 1.2's netlist on a smaller outline. Its plan
+(specification, section Floorplan (release 1.3)) was reviewed before the
+first run from the specification, the floorplan, pin and grid scripts and
+run lp5's routed database and sign-off timing, and rows P1 to P5 are the
+faults found, each with the fix that the specification now states. Their
+figures for release 1.3 were estimated from run lp5's placement on the new
+outline.
+
 Bench runs are named by their plusargs, as ``signoff`` names them, and model
 tests by their pytest name. A fix or test marked open was not made.
 
@@ -243,4 +251,25 @@ checked                                     count
 L13. The testbench's copy probes  minor     the names stay                            bench ``test=gaps`` with the probes
 read ``strobe_now`` and
 ``strobed_now``
+P1. East of the rows a quarter    serious   the energy table stands in the band at    placement and global route of run
+less room holds run lp5's                   0.7 of the core width, west of the rows'  cp1: density and congestion maps,
+371,190 um2 of cells, which                 east end, as the gain table at 0.3        setup on ``res_*`` and ``hclk``
+would fill 51% with the energy
+table there, against 36% for the
+block
+P2. The plan crossed channel 6    minor     text corrected; the crossing bits lie at  specification only
+at the rows' east end, but SRAM             SRAM 3's west end
+3's low bits lie at its west end
+P3. Spreading the west pins       minor     the samples stay packed beside their      sign-off setup and hold on
+evenly moves the samples of                 rows, the control pins between them with  ``adc_data`` at both corners
+channels 0 to 6 up to 365 um                ``clk`` on the band's center line
+from their registers
+P4. Insertion delay and hold      minor     no figure is predicted; both are          run record, run cp1
+buffers were predicted from                 recorded against run lp5's
+distance, but the tree balances
+to its latest branch
+P5. Core shrink given as 15%,     minor     figures corrected (9.9%, 0.36 um left in  floorplan check of run cp1
+core width not a whole number of            each row, track steps given)
+sites, pin steps off the track
+grid
 ================================  ========  ========================================  ====================================

@@ -681,6 +681,136 @@ those of releases 1.0 and 1.1, which the sign-off's frozen check compares
 with release 1.0's routed database. Release 1.1 keeps release 1.0's
 outline, pins and pin order, as its abstract comparison shows.
 
+Floorplan (release 1.3)
+-----------------------
+
+Release 1.3 is release 1.2's block, bit for bit at its ports and
+registers, on a smaller outline. Release 1.2 keeps release 1.0's outline,
+which was derived from release 1.0's larger netlist, and fills 47.8% of
+the core at placement. Release 1.3 derives its outline by the rule of
+section Floorplan from release 1.2's synthesized netlist (run lp5), and
+keeps release 1.0's pin edges, pin order, layers and shapes at new
+positions. Every position below follows from the outline and the kit's
+sizes; the release's floorplan scripts find the macros and pins by query
+and compute them (``compact/``), and none takes a coordinate from release
+1.0's outline.
+
+Outline. Run lp5's synthesized netlist holds 1,805,221 um2, of which the
+eight SRAMs are 1,002,878 um2 (six of 685.49 x 219.77 um and two of
+416.64 x 118.78 um) and the cells 802,343 um2. The cells plus 15% for
+repair buffering and the clock tree (922,695 um2) and the SRAMs, over
+53%, give a core of 3,633,155 um2. With the 30.24 um margin of release 1.0
+on each side and a 2:1 die, the die height H solves
+(2H - 60.48)(H - 60.48) = 3,633,155, so H = 1393.25 um, which rounds up to
+369 rows of 3.78 um. The die is 2789.64 x 1394.82 um (3,891,046 um2, aspect
+2.00), and the core 2729.16 x 1334.34 um (3,641,627 um2, 9.9% less than
+release 1.0's), 353 rows of 5,685 sites. The core width is 5,685.75 sites,
+so the rows leave 0.36 um at the east edge, which keeps the die exactly
+2:1. The SRAMs take 27.5% of the core; the cells at placement are
+expected at about 25.5%, so 53% within the 4 points of the target.
+
+SRAM rows. The rows keep release 1.0's rule, since it is drawn from the
+core's west, south and north edges: SRAMs 0, 1 and 2 along the south core
+edge from the west, mirrored with their pins facing north, and SRAMs 5, 4
+and 3 along the north edge, upright with their pins facing south, with 40
+um channels under soft blockages. Each row spans 3 x 685.49 + 2 x 40 =
+2136.47 um, from x = 30.24 to 2166.71 um, as in release 1.0. Only the band
+and the core east of the rows shrink: the core continues 592.69 um east of
+the rows at full height (release 1.0: 736.33 um). The hard halo is
+5 um, 12 um on the pin edge.
+
+Datapath band. Between the rows the band runs from y = 250.01 to
+1144.81 um, 894.80 um high (release 1.0: 966.62 um), 870.8 um inside the
+pin-edge halos. The delay line writes a 182-bit word (13 channels of 14
+bits, in the low 182 of the six SRAMs' 192 data bits) and reads one back
+in every cycle, so at any vertical cut through the band at most 364
+delay-line nets cross beside the SRAM rows, besides the channel slices'
+own data. The band offers 2,130 horizontal tracks per horizontal layer
+(0.42 um pitch) on each of Metal3 and Metal5, 4,260 in all, less about 4%
+for the Metal5 straps, so the delay-line nets need about 9% of them.
+Channel 6's 14 bits lie 12 in SRAM 2 (bits 84 to 95) and 2 in SRAM 3
+(bits 96 and 97). SRAM 3's low bits sit at its west end, so the two bits
+that cross the band do so near x = 1500 um, among the other read-back nets,
+which run north and south to their own columns.
+
+Tables. The gain table's center stands at 0.3 of the core width from the
+core's west edge, beside the calibration, as in release 1.0 (x = 640.67 to
+1057.31 um). The energy table's center stands at 0.7 (x = 1732.33 to
+2148.97 um), west of the rows' east end. Release 1.0 put it 150 um inside
+the core's east edge, but east of the rows release 1.3 has a quarter less
+room than release 1.0 for the logic that run lp5 placed there (371,190
+um2 of cells, the bus area, the time-of-flight and energy units and the
+output register), which would fill 51% of it with the table there, against
+36% for the block. Both tables sit on the band's center line (y = 697.41
+um), with their pins facing south.
+
+Pins. Each edge keeps release 1.0's pins in release 1.0's order, on the
+same layers and with the same shapes, at positions that follow the data
+flow. Every pin center lies on its layer's track grid.
+
+* West (185 pins, Metal3). Release 1.0's order puts sample bits 0 to 95,
+  which the south row holds, below ``mp_gate``, ``rst_n`` and ``clk``, and
+  bits 96 to 181, which the north row holds, above them. The samples are
+  packed two tracks apart (0.84 um) from 20 um inside the band's south and
+  north ends, beside the channel slices that capture them (y = 270.06 to
+  349.86 um and 1052.94 to 1124.76 um). The three control pins stand ten
+  tracks apart with ``clk`` on the band's center line, the clock root.
+* East (121 pins, Metal3). The results leave from the energy unit's output
+  register. They are centered on the band's center line, five tracks apart
+  (2.1 um), from y = 571.5 to 823.5 um.
+* North (110 pins, Metal2). The bus, test and scan pins serve the bus area
+  in the north-east and are spread evenly from 20 um east of the north
+  row's end to 20 um inside the east edge (x = 2186.71 to 2769.64 um), 5.28
+  or 5.76 um apart on the track grid (release 1.0: 726 um of edge).
+
+Port budgets. The samples have 3.0 ns of input delay, so 5.26 ns of the
+8.51 ns cycle remain for the pin-to-register path less setup. The capture
+registers lie in the channel slices along the rows, not at the west end:
+in run lp5 a sample pin was a median 1,015 um and at most 1,648 um from its
+register, and the worst sample path had 2.97 ns of setup slack at the slow
+corner. Release 1.3 keeps the samples beside their rows, so these
+distances change by less than the band's shrink of 72 um. Sample hold was
+the second tightest in run lp5 (0.043 ns at the fast corner, met by hold
+buffers). The results have 3.8 ns of output delay, and run lp5's worst
+result path had 3.35 ns of setup slack. The port paths are compared with
+run lp5's in the run record.
+
+Grid. The grid script of release 1.0 derives its straps from the SRAM
+column and its channel: 24 TopMetal1 strap pairs span one SRAM column and
+its channel (pitch 30.23 um, offset 5.2 um from the core edge, a pair in
+each channel), and the Metal5 straps keep their 98.28 um pitch (26 rows)
+from the core's south edge. Neither depends on the outline's size, so
+release 1.3 keeps the strap pattern and the drop along a rail. Power is
+expected at release 1.2's 63.66 mW or a little below, with shorter wires,
+on 9.9% less core area, so the current density rises by about 10% and the
+drop stays far inside the 2% limit (run lp5: 0.05% at sign-off).
+
+Placement density. The placer's target density stays 0.55. The cells fill
+about 36% of the area outside the SRAMs and their halos, as the SRAMs do
+not move.
+
+Clock tree. The root is the ``clk`` pin on the band's center line at the
+west edge. The tree is built with release 1.2's buffer list, cluster size,
+diameter and 100 um buffer distance. The builder balances every sink to the
+latest branch, so the insertion delay does not follow the distance to the
+farthest register (in run lp5 the sinks within 800 um of ``clk`` were
+clocked at a median of 3.27 ns, those beyond 3,200 um at 3.17 ns), and no
+insertion delay or hold-buffer count is predicted for the smaller outline.
+Both are recorded against run lp5's (3.19 ns median sink arrival at the
+slow corner, 1,184 hold buffers after the tree). The SRAM clock schedule of
+release 1.2 (section Clock tree (release 1.2)) is run again on release
+1.3's tree: it reads the new tree's arrivals and moves each SRAM clock pin
+up its branch to the highest net that is clocked at most 1.0 ns before its
+earliest read register, so it is redone for the new distances with the
+same target and the same 1.7 ns bound, and release 1.2's SRAM clock check
+and target apply.
+
+Release 1.3 is a new place and route of release 1.2's synthesized netlist
+(the same patched RTL and synthesis settings), so every cell and wire is
+new. Its sign-off holds the pin order against release 1.0's routed
+database, and its abstract comparison requires release 1.0's pin names,
+edges, order, layers and shapes with the new outline and positions.
+
 Power grid
 ----------
 
