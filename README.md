@@ -13,97 +13,65 @@ output interval (down to 16 cycles) at a fixed latency of 48 cycles. A
 reads back the last 512 samples of each macropulse. The block is one flat
 hard macro in IHP SG13G2 with six two-port and two single-port SRAMs.
 
-**Release 1.1** adds a pulse count, a status bit for the drain of the set
-that a `COMMIT` replaced, and a flag for a core reset seen by the bus, as
-an ECO on release 1.0's routed database. It is commit cac0ebd, signed off
-by run `final7`, a clean clone whose `build/` held only release 1.0's flow
-results and views from run `final5`: `make eco-finish` (at bd8d355) and
-then `make signoff-1.1 SIGNOFF_ARGS=--record` (at cac0ebd, which changes
-only the bench patch) passed every step (the ECO to GDS, `signoff` with
-SIGNOFF PASS, the routed netlist's bench, the own checks, the views check
-and the comparison of the abstract with release 1.0's), and `signoff run
-signoff/corsica_bpm_eco.toml --release` on the same build gave
-SIGNOFF PASS (30 passed; run record *Release 1.1, the ECO on release
-1.0*, section Run final7).
+![routed layout of release 1.3](doc/compact.png)
 
-**Release 1.0** is commit 9dd73be, signed off by run `final5`:
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of 9dd73be passed
-every step (the flow to GDS, `signoff` with SIGNOFF PASS, the routed
-netlist's bench, the own checks, the views check), and `signoff run
-signoff/corsica_bpm.toml --release` on the same build gave SIGNOFF PASS
-(29 passed; runs/final.rst).
+The picture is release 1.3's routed block.
 
-**Release 1.2** (power recovery) adds 22 clock gates to register banks
-that load once an interval or once a pulse, rebuilds the clock tree of
-smaller buffers and clocks the SRAMs early, as a new place and route from
-release 1.0's floorplan and pins. In run `lp5`, a clean clone with an
-empty `build/` (flow at 72b036b, `make signoff-1.2 SIGNOFF_ARGS=--record`
-at 5cb2e00), `signoff` gave SIGNOFF PASS (29 passed) at 63.66 mW in the
-workload run, against the goal of 80.0 mW and release 1.1's 88.98 mW,
-with +0.225 ns of setup at the slow corner, and `signoff run
-signoff/corsica_bpm_low_power.toml --release` on the same build gave
-SIGNOFF PASS (30 passed). In the same clone and `build/` (run `three1`,
-at 1a595aa, no flow input changed), release 1.0 and release 1.1 were
-then rebuilt and signed off: `signoff` gave SIGNOFF PASS for release 1.0
-(29 passed) and release 1.1 (30 passed), and their release runs
-gave SIGNOFF PASS (29 and 30 passed), so all three releases are signed
-off from one empty `build/` (run record *Release 1.2, power recovery*,
-section Run three1). Three items of release 1.2 stay open (section
-Release 1.2 below).
+## Targets and measured results
 
-![routed layout of release 1.1](doc/eco.png)
+Release 1.0's figures come from run `final5` (9dd73be), release 1.1's from
+run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
+`lp5` (flow at 72b036b, sign-off at 5cb2e00).
 
-The picture is the routed block of release 1.1 (run `final7`), with the
-cells that release 1.0's database lacks highlighted: the register unit's
-new logic east of the middle of the datapath band, and the AHB slave's
-new flag at the north edge. Release 1.0's floorplan is unchanged. The six
-delay-line SRAMs stand in rows along the north and south edges, the gain
-table in the west of the datapath band and the energy table near the east
-edge. Samples enter on the west edge, results leave on the east edge and
-the AHB-Lite pins are on the north edge.
+| target | specification | release 1.0, run final5 | release 1.1, run final7 | release 1.2, run lp5 | release 1.3 |
+|---|---|---|---|---|---|
+| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | met: +0.091 ns; +3.24 ns typical, +3.78 ns fast | met: WNS +0.225 ns; +3.30 ns typical, +4.05 ns fast | see below |
+| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | release 1.0's placement | +0.002 ns | see below |
+| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.054 ns fast, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.040 ns fast, 0.107 ns typical, 0.162 ns slow, func and shift | see below |
+| fabric clock | 20 ns | met | met | met | see below |
+| slew, load and fanout limits | the kit's and the SDC's | met, no violator | met, no violator | met, no violator | see below |
+| a buffer between each port and the logic | sign-off's electrical check | met | met | met | see below |
+| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist; every register equal to release 1.1's in every cycle (lockstep check) | see below |
+| result interval | one set per 16 cycles | 16 cycles | 16 cycles | 16 cycles | see below |
+| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist, three cases of it with slow and fast SDF delays | the same, with the new cases: RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs | RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs (three cases with slow and fast SDF delays) | see below |
+| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | the patched RTL resynthesized: 61,555 logic cells, 71,231 with buffers and ties, 6,641 flops; the routed design is release 1.0's with the ECO's 555 gates and 25 flops added | 53,158 logic cells, 56,373 with buffers and ties, 6,646 flops | see below |
+| die and pins | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | release 1.0's outline, pins and pin order (frozen check, abstract comparison) | release 1.0's outline, pins and pin order (frozen check against release 1.0's routed database) | see below |
+| ECO size | goals of the ECO configuration | n/a | 661 cells added, 346 removed, none of release 1.0 moved or resized, 2,376 nets rerouted | n/a (new place and route) | see below |
+| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | 55.96% | 50.2% routed; 47.8% at CI's placement, a listed miss | see below |
+| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | as specified; no TopMetal2 shape | as specified | see below |
+| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | 0.061% (0.73 mV) | 0.051% (0.61 mV) | see below |
+| DRC, antennas, routing | clean | 0 violations | 0 violations | 0 violations | see below |
+| power | release 1.2: at most 80.0 mW in the workload run | 88.7 mW in the workload run (clock tree 29.8 mW) | 89.0 mW in the workload run (clock tree 30.0 mW) | 63.66 mW in the workload run (clock network 13.42 mW), goal at most 80.0 mW | see below |
+| LVS, equivalence, crossings, gate-level bench | clean | passed | passed; equivalence against the resynthesized patched RTL | passed; equivalence against the patched RTL | see below |
+| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | 8 chains (932, 932, 931, 932, 954, 931 and 932 on clk, 104 on hclk) shifted on the routed netlist | 8 chains (935, 935, 934, 934, 934, 935 and 935 flops on clk, 104 on hclk) shifted on the routed netlist | see below |
+| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | 28 of 30 (93%), 19 of 20 (95%), the same three survivors | 27 of 30 (90%), 20 of 20 (100%) | see below |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches | 99.73% lines, 98.79% branches on the locked bench; 99.28% branches with the extra bench | see below |
 
-## Release 1.1
+## Releases
 
-Release 1.0 left review rows C5.1 to C5.3 open (doc/design_review.rst).
-Software could not tell whether a pulse started while it wrote a table,
-when the last pulse on the beam mode that a `COMMIT` replaced had drained,
-or that a core reset fell between its staging writes and the `COMMIT`.
-Release 1.1 adds `PULSES` (0x0148, a 16-bit count of pulse starts),
-`STATUS` bit 18 (a pulse that started at or before the last commit has not
-drained) and `BRIDGE` bit 1 (a core reset seen on `hclk`, cleared by a
-read), and a `COMMIT` taken while `BRIDGE` bit 0 or 1 is set ends with
-ERROR and is not made (doc/interface.rst, section Registers). A review of
-the changed specification before the RTL found six serious faults, rows
-E1 to E6, whose fixes the specification carries.
+- **Release 1.3** (smaller outline): see section Release 1.3.
+- **Release 1.2** (power recovery) is run `lp5`, with the flow at 72b036b
+  and the sign-off at 5cb2e00. Its sign-off gave SIGNOFF PASS with 29
+  checks passed and its release run SIGNOFF PASS with 30.
+- **Release 1.1** (the ECO on release 1.0) is commit cac0ebd, with the ECO
+  at bd8d355, signed off by run `final7`. Its sign-off gave SIGNOFF PASS
+  with 29 checks passed and its release run SIGNOFF PASS with 30. Run
+  `three1` at 1a595aa gave SIGNOFF PASS with 30 passed in both.
+- **Release 1.0** is commit 9dd73be, signed off by run `final5`. Its
+  sign-off gave SIGNOFF PASS with 28 checks passed and its release run
+  SIGNOFF PASS with 29. Run `three1` at 1a595aa gave SIGNOFF PASS with 29
+  passed in both.
 
-The block is handed over as a signed-off hard macro, so the change is an
-ECO. Release 1.0's RTL, bench, model and scripts are unchanged, and make
-still rebuilds its database from them. The RTL change and the testbench,
-model and case changes are the patches `eco/rtl.patch` and
-`eco/bench.patch`, which make applies to a copy in `build/eco/src`. The
-ECO derives the netlist change from the two synthesized netlists, applies
-it to release 1.0's routed database with every old cell locked, clocks
-and stitches the new flops into the existing tree and chains, routes the
-changed nets and runs release 1.0's ECO rounds with a routed check that
-reads every driver's load against its limit (runs/eco.rst). Its sign-off
-configuration, `signoff/corsica_bpm_eco.toml`, includes the same locked
-limits, keeps release 1.0's pins, pin order and outline under `[frozen]`,
-and sets goals on the size of the change.
+## Release 1.3
 
-| ECO figure (run `final7`) | goal | measured |
-|---|---|---|
-| cells added | at most 700 | 661 (555 gates, 25 flops and their buffers) |
-| cells removed | at most 350 | 346 |
-| cells of release 1.0 resized | none | 0 |
-| cells of release 1.0 moved | none | 0 |
-| nets rerouted | at most 2,600 | 2,376 |
-| pins, pin order, outline | unchanged | unchanged (frozen check; abstract comparison: 418 pins, 606 shapes and the outline the same) |
-
-Release 1.1's hand-off views add Liberty views with the sign-off
-derates in their arcs and scan shift views, one per corner
-(doc/integration.rst).
+Release 1.3 places release 1.2's synthesized netlist on an outline sized for 53% utilization (specification, section Floorplan (release 1.3)).
 
 ## Release 1.2
+
+Release 1.2 (power recovery) adds 22 clock gates to register banks that
+load once an interval or once a pulse, rebuilds the clock tree of smaller
+buffers and clocks the SRAMs early, as a new place and route from release
+1.0's floorplan and pins.
 
 Release 1.1 took 88.98 mW in its sign-off power check (the workload run at
 the typical corner), of which 30.0 mW in the clock network and 30.0 mW in
@@ -150,23 +118,26 @@ in the synthesized netlist and 53,158 logic cells instead of 60,475, and
 the tree is followed by the SRAM clock schedule of `lowpower/sram_clock.tcl`,
 which moves each SRAM's clock pins up its branch to clock it 0.48 to 0.94
 ns before its read registers after the tree, and removed 27 balancing
-buffers. Run `lp5`
-took this through the flow in a clean clone of 72b036b and ended at
-+0.225 ns setup and 0.040 ns hold in the flow's check (section Run lp5 of
-the run record). `make signoff-1.2 SIGNOFF_ARGS=--record` in the same
-clone then gave SIGNOFF PASS (29 passed; lock, rebuilt, levels, faults
-and record not applicable, since the clone has no lock to compare and
-the run wrote release 1.2's first figures), and passed the routed
-netlist's bench (18 of 18 runs), the own checks (scan shift through all
-eight chains, four-state, netlist latency of 48 cycles, utilization 50.23%
-routed), the lockstep check, the views check and the abstract comparison
-with release 1.0's. The target fails only in the SRAM clock check, as the
-pending list states. The release run on the same build, started
-beside it at 5cb2e00, gave SIGNOFF PASS (30 passed, `record` 19 of 19
-against the figures just recorded) in 76 minutes. It ran the kit's main
-DRC deck without its extra rules, which it leaves out above 10,000 cells;
-the sign-off run had passed them. The lock was compared in the project's
-own folder (`signoff run ... --only lock`, 3 of 3 passed).
+buffers. Run `lp5` took this through the flow in a clean clone of 72b036b
+whose `build/` started empty, and ended at +0.225 ns setup and 0.040 ns
+hold in the flow's check (section Run lp5 of the run record). `make
+signoff-1.2 SIGNOFF_ARGS=--record` in the same clone, at 5cb2e00, then
+gave SIGNOFF PASS (29 passed; lock, rebuilt, levels, faults and record
+not applicable, since the clone has no lock to compare and the run wrote
+release 1.2's first figures) at 63.66 mW in the workload run, against the
+goal of 80.0 mW and release 1.1's 88.98 mW, with +0.225 ns of setup at
+the slow corner. It passed the routed netlist's bench (18 of 18 runs),
+the own checks (scan shift through all eight chains, four-state, netlist
+latency of 48 cycles, utilization 50.23% routed), the lockstep check, the
+views check and the abstract comparison with release 1.0's. The target
+fails only in the SRAM clock check, as the pending list states. The
+release run on the same build, `signoff run
+signoff/corsica_bpm_low_power.toml --release` started beside it at
+5cb2e00, gave SIGNOFF PASS (30 passed, `record` 19 of 19 against the
+figures just recorded) in 76 minutes. It ran the kit's main DRC deck
+without its extra rules, which it leaves out above 10,000 cells, and the
+sign-off run had passed them. The lock was compared in the project's own
+folder (`signoff run ... --only lock`, 3 of 3 passed).
 
 | group | release 1.1, run final7 (mW) | release 1.2, run lp5 (mW) |
 |---|---|---|
@@ -200,6 +171,13 @@ The figures come from the power checks' instance tables, grouped by
 loads, gated branches), 5.4 mW in the flip-flops of the gated banks and
 3.4 mW in the logic, which the area mapping made smaller.
 
+In the same clone and `build/`, run `three1` (at 1a595aa, no flow input
+changed) then rebuilt and signed off release 1.0 and release 1.1.
+`signoff` gave SIGNOFF PASS for release 1.0 (29 passed) and release 1.1
+(30 passed), and their release runs gave SIGNOFF PASS (29 and 30 passed),
+so all three releases are signed off from one empty `build/` (run record
+*Release 1.2, power recovery*, section Run three1).
+
 Open for release 1.2:
 
 - SRAM clocks. The routed block clocks every SRAM 0.97 to 1.49 ns before
@@ -220,35 +198,97 @@ Open for release 1.2:
   release run counts the locked bench alone, 409 of 414 (98.79%, release
   1.1 98.83%, whose 12 load conditions became gate enables).
 
-## Targets and measured results
+## Release 1.1
 
-Release 1.0's figures come from run `final5` (9dd73be), release 1.1's from
-run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
-`lp5` (flow at 72b036b, sign-off at 5cb2e00).
+Release 1.1 adds a pulse count, a status bit for the drain of the set
+that a `COMMIT` replaced, and a flag for a core reset seen by the bus, as
+an ECO on release 1.0's routed database. It is commit cac0ebd, signed off
+by run `final7` in a clean clone whose `build/` held only release 1.0's
+flow results and views from run `final5`. There `make eco-finish` (at
+bd8d355) and then `make signoff-1.1 SIGNOFF_ARGS=--record` (at cac0ebd,
+which changes only the bench patch) passed every step. These were the
+ECO to GDS, `signoff` with SIGNOFF PASS (29 passed), the routed netlist's
+bench, the own checks, the views check and the comparison of the abstract
+with release 1.0's. `signoff run signoff/corsica_bpm_eco.toml --release`
+on the same build gave SIGNOFF PASS with 30 passed (run record *Release 1.1, the
+ECO on release 1.0*, section Run final7).
 
-| target | specification | release 1.0, run final5 | release 1.1, run final7 | release 1.2, run lp5 |
-|---|---|---|---| --- |
-| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | met: +0.091 ns; +3.24 ns typical, +3.78 ns fast | met: WNS +0.225 ns; +3.30 ns typical, +4.05 ns fast |
-| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | release 1.0's placement | +0.002 ns |
-| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.054 ns fast, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.040 ns fast, 0.107 ns typical, 0.162 ns slow, func and shift |
-| fabric clock | 20 ns | met | met | met |
-| slew, load and fanout limits | the kit's and the SDC's | met, no violator | met, no violator | met, no violator |
-| a buffer between each port and the logic | sign-off's electrical check | met | met | met |
-| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist; every register equal to release 1.1's in every cycle (lockstep check) |
-| result interval | one set per 16 cycles | 16 cycles | 16 cycles | 16 cycles |
-| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist, three cases of it with slow and fast SDF delays | the same, with the new cases: RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs | RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs (three cases with slow and fast SDF delays) |
-| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | the patched RTL resynthesized: 61,555 logic cells, 71,231 with buffers and ties, 6,641 flops; the routed design is release 1.0's with the ECO's 555 gates and 25 flops added | 53,158 logic cells, 56,373 with buffers and ties, 6,646 flops |
-| die and pins | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | release 1.0's outline, pins and pin order (frozen check, abstract comparison) | release 1.0's outline, pins and pin order (frozen check against release 1.0's routed database) |
-| ECO size | goals of the ECO configuration | n/a | 661 cells added, 346 removed, none of release 1.0 moved or resized, 2,376 nets rerouted | n/a (new place and route) |
-| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | 55.96% | 50.2% routed; 47.8% at CI's placement, a listed miss |
-| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | as specified; no TopMetal2 shape | as specified |
-| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | 0.061% (0.73 mV) | 0.051% (0.61 mV) |
-| DRC, antennas, routing | clean | 0 violations | 0 violations | 0 violations |
-| power | release 1.2: at most 80.0 mW in the workload run | 88.7 mW in the workload run (clock tree 29.8 mW) | 89.0 mW in the workload run (clock tree 30.0 mW) | 63.66 mW in the workload run (clock network 13.42 mW), goal at most 80.0 mW |
-| LVS, equivalence, crossings, gate-level bench | clean | passed | passed; equivalence against the resynthesized patched RTL | passed; equivalence against the patched RTL |
-| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | 8 chains (932, 932, 931, 932, 954, 931 and 932 on clk, 104 on hclk) shifted on the routed netlist | 8 chains (935, 935, 934, 934, 934, 935 and 935 flops on clk, 104 on hclk) shifted on the routed netlist |
-| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | 28 of 30 (93%), 19 of 20 (95%), the same three survivors | 27 of 30 (90%), 20 of 20 (100%) |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches | 99.73% lines, 98.79% branches on the locked bench; 99.28% branches with the extra bench |
+![routed layout of release 1.1](doc/eco.png)
+
+The picture is the routed block of release 1.1 (run `final7`), with the
+cells that release 1.0's database lacks highlighted: the register unit's
+new logic east of the middle of the datapath band, and the AHB slave's
+new flag at the north edge. Release 1.0's floorplan is unchanged. The six
+delay-line SRAMs stand in rows along the north and south edges, the gain
+table in the west of the datapath band and the energy table near the east
+edge. Samples enter on the west edge, results leave on the east edge and
+the AHB-Lite pins are on the north edge.
+
+Release 1.0 left review rows C5.1 to C5.3 open (doc/design_review.rst).
+Software could not tell whether a pulse started while it wrote a table,
+when the last pulse on the beam mode that a `COMMIT` replaced had drained,
+or that a core reset fell between its staging writes and the `COMMIT`.
+Release 1.1 adds `PULSES` (0x0148, a 16-bit count of pulse starts),
+`STATUS` bit 18 (a pulse that started at or before the last commit has not
+drained) and `BRIDGE` bit 1 (a core reset seen on `hclk`, cleared by a
+read), and a `COMMIT` taken while `BRIDGE` bit 0 or 1 is set ends with
+ERROR and is not made (doc/interface.rst, section Registers). A review of
+the changed specification before the RTL found six serious faults, rows
+E1 to E6, whose fixes the specification carries.
+
+The block is handed over as a signed-off hard macro, so the change is an
+ECO. Release 1.0's RTL, bench, model and scripts are unchanged, and make
+still rebuilds its database from them. The RTL change and the testbench,
+model and case changes are the patches `eco/rtl.patch` and
+`eco/bench.patch`, which make applies to a copy in `build/eco/src`. The
+ECO derives the netlist change from the two synthesized netlists, applies
+it to release 1.0's routed database with every old cell locked, clocks
+and stitches the new flops into the existing tree and chains, routes the
+changed nets and runs release 1.0's ECO rounds with a routed check that
+reads every driver's load against its limit (runs/eco.rst). Its sign-off
+configuration, `signoff/corsica_bpm_eco.toml`, includes the same locked
+limits, keeps release 1.0's pins, pin order and outline under `[frozen]`,
+and sets goals on the size of the change.
+
+| ECO figure (run `final7`) | goal | measured |
+|---|---|---|
+| cells added | at most 700 | 661 (555 gates, 25 flops and their buffers) |
+| cells removed | at most 350 | 346 |
+| cells of release 1.0 resized | none | 0 |
+| cells of release 1.0 moved | none | 0 |
+| nets rerouted | at most 2,600 | 2,376 |
+| pins, pin order, outline | unchanged | unchanged (frozen check; abstract comparison: 418 pins, 606 shapes and the outline the same) |
+
+Release 1.1's hand-off views add Liberty views with the sign-off
+derates in their arcs and scan shift views, one per corner
+(doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 is commit 9dd73be, signed off by run `final5`. `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of 9dd73be passed every step,
+which were the flow to GDS, `signoff` with SIGNOFF PASS (28 passed), the
+routed netlist's bench, the own checks and the views check. `signoff run
+signoff/corsica_bpm.toml --release` on the same build gave SIGNOFF PASS
+with 29 passed (run record *final: the closure run*, section Sign-off of
+final5).
+
+## RTL freeze
+
+The RTL was frozen at commit 8955090. Two changes followed, each with its
+reason in its commit: the rotation unit in eight stages, for the setup miss
+in run clean2's sign-off timing (867a4a7, latency 48 cycles), and the
+configuration staging set with `COMMIT` and the busy bit, for case 5 of the
+second review and the review of its fix (ea32209). The outline is fixed at
+the freeze's 2933.28 x 1466.64 um, derived once for 53% utilization
+(specification, section Floorplan). The routed design of run `final5`
+holds 83,200 placed cells and 1.253 mm2 of cell area
+beside 1.003 mm2 of SRAMs in the 4.04 mm2 core; release 1.1's (run
+`final7`) 83,535 placed cells and 1.258 mm2.
+
+Release 1.1 changes the RTL only through `eco/rtl.patch`, for review rows
+C5.1 to C5.3 and E1 to E10, and the repository's `rtl/` stays release
+1.0's.
 
 ## Using the repository
 
@@ -369,23 +409,6 @@ lp-clock-check`.
 | `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, the locked targets and the pending list |
 | `doc/` | specification, interface, design review, integration notes (`doc/integration.rst`), pin table, cloned registers (`doc/clones.rst`) |
 | `runs/` | run table and run records |
-
-## RTL freeze
-
-The RTL was frozen at commit 8955090. Two changes followed, each with its
-reason in its commit: the rotation unit in eight stages, for the setup miss
-in run clean2's sign-off timing (867a4a7, latency 48 cycles), and the
-configuration staging set with `COMMIT` and the busy bit, for case 5 of the
-second review and the review of its fix (ea32209). The outline is fixed at
-the freeze's 2933.28 x 1466.64 um, derived once for 53% utilization
-(specification, section Floorplan). The routed design of run `final5`
-holds 83,200 placed cells and 1.253 mm2 of cell area
-beside 1.003 mm2 of SRAMs in the 4.04 mm2 core; release 1.1's (run
-`final7`) 83,535 placed cells and 1.258 mm2.
-
-Release 1.1 changes the RTL only through `eco/rtl.patch`, for review rows
-C5.1 to C5.3 and E1 to E10, and the repository's `rtl/` stays release
-1.0's.
 
 ## Open items
 
