@@ -78,9 +78,12 @@ foreach table [list $gain_table $energy_table] fraction {0.3 0.7} {
 # Every SRAM gets a hard halo, wider on its pin edge for the escape routes,
 # and the channels between neighbors get soft blockages, so that only
 # buffers from legalization land there and the channel mouths stay clear.
+# The tables in the band get 24 um on their pin edge: with 12 um, run cp1's
+# global route after the timing repair overflowed at both south corners of
+# the energy table, where its pin escapes meet the nets that pass under it.
 set halo 5.0
-set pin_halo 12.0
 foreach inst [concat [dict values $delay_srams] $gain_table $energy_table] {
+    set pin_halo [expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist" ? 24.0 : 12.0}]
     set box [$inst getBBox]
     set left [expr {[$box xMin] / double($dbu) - $halo}]
     set right [expr {[$box xMax] / double($dbu) + $halo}]

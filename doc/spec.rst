@@ -742,7 +742,10 @@ room than release 1.0 for the logic that run lp5 placed there (371,190
 um2 of cells, the bus area, the time-of-flight and energy units and the
 output register), which would fill 51% of it with the table there, against
 36% for the block. Both tables sit on the band's center line (y = 697.41
-um), with their pins facing south.
+um), with their pins facing south. Their hard halo is 24 um on the pin
+edge, twice the SRAMs', since the nets that pass under a table in the band
+share the tracks beside its pin row with the table's own pin escapes
+(run record *Release 1.3, smaller outline*, section Run cp1).
 
 Pins. Each edge keeps release 1.0's pins in release 1.0's order, on the
 same layers and with the same shapes, at positions that follow the data
