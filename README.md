@@ -305,19 +305,20 @@ It checks that the generated cases are current and runs the model's tests,
 for release 1.0 and for release 1.1's patched copy. Then it runs
 `signoff` on the benches of release 1.0 and release 1.1 (lock, design and
 bench), and on release 1.2's bench, mutants and coverage, and the lockstep
-check of release 1.2 against release 1.1. Beside them it takes release
-1.2 through synthesis, floorplan and a legal placement (a variant of its
-own, without the setup repair at placement) and runs the early sign-off,
-the floorplan check and the placed-design check on it, and the four-state
-simulation of release 1.2's RTL. CI no longer runs the mutants and
-coverage of releases 1.0 and 1.1, nor their flows; `make function`, `make
-eco-function`, `make early`, `make check-floorplan` and `make
-check-placed` still run them. Release 1.2's floorplan check reports its
-utilization item as a listed miss (`signoff/pending`, key
-`lp-check-floorplan/utilization`), and fails on any failed item without
-such a row and on a row that matches no failed item. The dry run of
-0371f26 from a clean clone with an empty HOME passed in 1,257 s with
-nothing else running (5cb2e00's took 1,285 s beside a sign-off run).
+check of release 1.2 against release 1.1. Release 1.3's RTL is release
+1.2's, so these function checks serve both. Beside them it takes release
+1.3 through release 1.2's synthesis, its own floorplan and a legal
+placement (a variant of its own, without the setup repair at placement)
+and runs the early sign-off of `signoff/corsica_bpm_compact.toml`, the
+floorplan check (`compact/check_floorplan.py`) and the placed-design check
+on it, and the four-state simulation of release 1.2's RTL. CI runs
+no flow of releases 1.0, 1.1 and 1.2 and no mutants or coverage of
+releases 1.0 and 1.1; `make function`, `make eco-function`, `make early`,
+`make check-floorplan`, `make check-placed`, `make lp-early`, `make
+lp-check-floorplan` and `make lp-check-placed` still run them. Release
+1.2's floorplan check reports its utilization item as a listed miss
+(`signoff/pending`, key `lp-check-floorplan/utilization`); release 1.3's
+has no listed miss and fails on any failed item.
 
 `make signoff` signs off the three releases from a clean `build/`, as
 three targets whose results carry over in `build/`. Measured one at a
@@ -384,6 +385,7 @@ same build:
     signoff run signoff/corsica_bpm.toml --release --out build/signoff/release
     signoff run signoff/corsica_bpm_eco.toml --release --out build/signoff/release_eco
     signoff run signoff/corsica_bpm_low_power.toml --release --out build/signoff/release_low_power
+    signoff run signoff/corsica_bpm_compact.toml --release --out build/signoff/release_compact
 
 Other targets: `make bench`,
 `make cases`, `make synth`, `make place`, `make finish`, `make views`,
@@ -393,7 +395,10 @@ release 1.1 `make eco-source`, `make eco-bench`, `make eco-function`,
 and `make doc/eco.png`, and for release 1.2 `make lp-source`, `make
 lp-bench`, `make lp-function`, `make lp-synth`, `make lp-place`, `make
 lp-cts`, `make lp-route`, `make lp-finish`, `make lp-lockstep` and `make
-lp-clock-check`.
+lp-clock-check`, and for release 1.3 `make compact-synth`, `make
+compact-place`, `make compact-cts`, `make compact-route`, `make
+compact-finish`, `make compact-clock-check`, `make compact-abstract` and
+`make doc/compact.png`.
 
 | folder | contents |
 |---|---|
@@ -403,10 +408,11 @@ lp-clock-check`.
 | `tests/cases/` | generated bench cases (do not edit) |
 | `eco/` | release 1.1: the RTL and bench patches, the ECO's flow settings, netlist change, routing and check scripts |
 | `lowpower/` | release 1.2: the RTL patch, the flow settings, release 1.0's pin placement and its generator, the gate-count and SRAM clock checks, the CI placement step and the picture script |
+| `compact/` | release 1.3: the flow settings, the floorplan, macro, pin and grid scripts, the floorplan check and the abstract comparison against release 1.0's |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings and the team's floorplan, macro, pin, grid, scan, clock, antenna, decap, ECO and check scripts |
 | `scripts/` | own checks for what `signoff` does not measure, the hand-off views and their check, the routed netlist's bench |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.2, the locked targets and the pending list |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 1.2 and 1.3, the locked targets and the pending list |
 | `doc/` | specification, interface, design review, integration notes (`doc/integration.rst`), pin table, cloned registers (`doc/clones.rst`) |
 | `runs/` | run table and run records |
 
