@@ -16,6 +16,23 @@ corsica_bpm,setup_slack_ns,0.090814
 corsica_bpm,synth_cells,72563
 corsica_bpm,timed_endpoints,39446
 corsica_bpm,wire_length_um,3.9666e+06
+corsica_bpm-compact,bench_latency_cycles,48
+corsica_bpm-compact,bench_result_interval_cycles,16
+corsica_bpm-compact,cell_area_um2,1.01836e+06
+corsica_bpm-compact,core_area_um2,3.64115e+06
+corsica_bpm-compact,die_area_um2,3.89105e+06
+corsica_bpm-compact,die_aspect,2
+corsica_bpm-compact,excepted_endpoints,1298
+corsica_bpm-compact,exceptions,14
+corsica_bpm-compact,hold_slack_ns,0.038025
+corsica_bpm-compact,latency_spread_cycles,0
+corsica_bpm-compact,max_delays_ns,23.51
+corsica_bpm-compact,period_ns,8.51
+corsica_bpm-compact,power_mw,63.7181
+corsica_bpm-compact,setup_slack_ns,0.258081
+corsica_bpm-compact,synth_cells,56373
+corsica_bpm-compact,timed_endpoints,39597
+corsica_bpm-compact,wire_length_um,3.5234e+06
 corsica_bpm-eco,bench_latency_cycles,48
 corsica_bpm-eco,bench_result_interval_cycles,16
 corsica_bpm-eco,cell_area_um2,1.25787e+06
