@@ -449,3 +449,78 @@ The following are open.
 - The shift mode has no hold check between ``clk`` and ``hclk``, because no
   chain crosses the clocks. Its timing assumes both clocks in phase from one
   source.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's logic, with the same ports, registers and
+function, on a smaller outline (*Corsica-BPM specification*, section
+Floorplan (release 1.3)). The chip takes it as a new macro with a new
+abstract and new views, made as for release 1.2 (GDS, LEF, Liberty per
+corner with the derated and shift views, netlist, SPEF, SDC).
+
+The macro is 2789.64 x 1394.82 um (3,891,046 um2), against release 1.0's
+2933.28 x 1466.64 um, with its origin at the lower left corner. The core
+is the die less 30.24 um on every side. Every pin keeps release 1.0's edge,
+layer, shape and order along its edge, and stands at a new position. The
+`release 1.3 pin table`_ gives the positions by bus.
+
+.. _release 1.3 pin table: pins_compact.rst
+
+=====  ======  ========================================================
+edge   layer   positions
+=====  ======  ========================================================
+west   Metal3  sample bits 0 to 95 packed 0.84 um apart from y = 270.06
+               um, bits 96 to 181 down to y = 1124.76 um, and
+               ``mp_gate``, ``rst_n`` and ``clk`` at 689.22, 693.0 and
+               697.62 um
+east   Metal3  the 121 results 2.1 um apart on average from y = 571.62
+               to 823.62 um
+north  Metal2  the 110 bus, test and scan pins 5.28 to 5.76 um apart
+               from x = 2189.28 to 2767.20 um
+=====  ======  ========================================================
+
+The chip's floorplan must change in these points.
+
+- The macro's footprint shrinks by 143.64 um in x and 71.82 um in y, so
+  the channels and the keep-outs around it move with its edges.
+- The chip's nets to the pins follow the new positions: the sample buses
+  meet the west edge in two groups beside the SRAM rows, ``clk`` near the
+  middle of the west edge, the results near the middle of the east edge,
+  and the bus pins over the east 580 um of the north edge.
+- The TopMetal1 supply straps keep their pitch of 30.23 um; there are 90
+  VDD and 91 VSS straps (release 1.0: 95 each), which the chip's TopMetal2
+  grid joins as before.
+- The chip's timing uses release 1.3's Liberty views and SDC, which carry
+  its own insertion delay and port arrivals.
+
+``clk`` reaches its 6,537 sinks at 2.478 to 3.419 ns at the slow corner
+(median 3.060 ns; release 1.2: 3.194 ns), 1.570 to 2.165 ns typical and
+1.050 to 1.473 ns fast, and ``hclk`` its 104 sinks at a median of 0.407,
+0.257 and 0.174 ns (run cp2's sign-off timing, routed parasitics).
+
+Release 1.3 was signed off by run cp2 (commit a8e7c75): sign-off gave
+SIGNOFF PASS (29 passed), and its figures differ from release 1.0's above
+as follows.
+
+=============================================  ========================================
+item                                           run cp2 (release 1.3)
+=============================================  ========================================
+setup slack, functional                        0.258 ns slow, 3.324 ns typical,
+                                               4.319 ns fast
+setup slack, shift                             24.124 ns (slow corner)
+hold slack, both modes, every corner           0.038 ns (fast corner)
+static IR drop                                 0.046% (VDD), 0.034% (VSS)
+bench on the routed netlist                    18 of 18 passed
+power, typical corner, workload run            63.72 mW, 13.36 mW of it in the clock
+                                               network
+worst port paths, setup, slow corner           samples +2.827 ns, results +3.068 ns
+worst port paths, hold, fast corner            samples +0.038 ns, results +0.087 ns
+=============================================  ========================================
+
+Release 1.3's SRAM clock pins keep 4 to 11 of the tree builder's
+balancing buffers in front of them, against the specification's target
+of none, as release 1.2's do (1 to 9); each SRAM is clocked 0.80 to 1.24
+ns before its read registers. This does not change the block's ports or
+views, and the open items above apply to release 1.3 as well.

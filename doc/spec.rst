@@ -814,6 +814,14 @@ new. Its sign-off holds the pin order against release 1.0's routed
 database, and its abstract comparison requires release 1.0's pin names,
 edges, order, layers and shapes with the new outline and positions.
 
+Outcome. Run cp2 met the plan's utilization (53.1% at placement, 55.51%
+routed) and every target of release 1.2 but the SRAM clock check's, as
+release 1.2 does. Two expectations above did not hold: the routed wire
+came out 7.5% longer than run lp5's, not shorter, so power rose by 0.06
+mW instead of falling, and the SRAM clocks were 0.80 to 1.24 ns early with
+4 to 11 balancing buffers each (run record *Release 1.3, smaller
+outline*, section Release 1.2 against release 1.3).
+
 Power grid
 ----------
 

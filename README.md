@@ -13,9 +13,10 @@ output interval (down to 16 cycles) at a fixed latency of 48 cycles. A
 reads back the last 512 samples of each macropulse. The block is one flat
 hard macro in IHP SG13G2 with six two-port and two single-port SRAMs.
 
-![routed layout of release 1.3](doc/compact.png)
+![routed layout of release 1.3](doc/compact_small.png)
 
-The picture is release 1.3's routed block.
+The picture is release 1.3's routed block from run `cp2` at a8e7c75
+(`make doc/compact.png`, full size in doc/compact.png).
 
 ## Targets and measured results
 
@@ -23,29 +24,29 @@ Release 1.0's figures come from run `final5` (9dd73be), release 1.1's from
 run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
 `lp5` (flow at 72b036b, sign-off at 5cb2e00).
 
-| target | specification | release 1.0, run final5 | release 1.1, run final7 | release 1.2, run lp5 | release 1.3 |
+| target | specification | release 1.0, run final5 | release 1.1, run final7 | release 1.2, run lp5 | release 1.3, run cp2 |
 |---|---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | met: +0.091 ns; +3.24 ns typical, +3.78 ns fast | met: WNS +0.225 ns; +3.30 ns typical, +4.05 ns fast | see below |
-| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | release 1.0's placement | +0.002 ns | see below |
-| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.054 ns fast, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.040 ns fast, 0.107 ns typical, 0.162 ns slow, func and shift | see below |
-| fabric clock | 20 ns | met | met | met | see below |
-| slew, load and fanout limits | the kit's and the SDC's | met, no violator | met, no violator | met, no violator | see below |
-| a buffer between each port and the logic | sign-off's electrical check | met | met | met | see below |
-| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist; every register equal to release 1.1's in every cycle (lockstep check) | see below |
-| result interval | one set per 16 cycles | 16 cycles | 16 cycles | 16 cycles | see below |
-| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist, three cases of it with slow and fast SDF delays | the same, with the new cases: RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs | RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs (three cases with slow and fast SDF delays) | see below |
-| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | the patched RTL resynthesized: 61,555 logic cells, 71,231 with buffers and ties, 6,641 flops; the routed design is release 1.0's with the ECO's 555 gates and 25 flops added | 53,158 logic cells, 56,373 with buffers and ties, 6,646 flops | see below |
-| die and pins | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | release 1.0's outline, pins and pin order (frozen check, abstract comparison) | release 1.0's outline, pins and pin order (frozen check against release 1.0's routed database) | see below |
-| ECO size | goals of the ECO configuration | n/a | 661 cells added, 346 removed, none of release 1.0 moved or resized, 2,376 nets rerouted | n/a (new place and route) | see below |
-| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | 55.96% | 50.2% routed; 47.8% at CI's placement, a listed miss | see below |
-| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | as specified; no TopMetal2 shape | as specified | see below |
-| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | 0.061% (0.73 mV) | 0.051% (0.61 mV) | see below |
-| DRC, antennas, routing | clean | 0 violations | 0 violations | 0 violations | see below |
-| power | release 1.2: at most 80.0 mW in the workload run | 88.7 mW in the workload run (clock tree 29.8 mW) | 89.0 mW in the workload run (clock tree 30.0 mW) | 63.66 mW in the workload run (clock network 13.42 mW), goal at most 80.0 mW | see below |
-| LVS, equivalence, crossings, gate-level bench | clean | passed | passed; equivalence against the resynthesized patched RTL | passed; equivalence against the patched RTL | see below |
-| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | 8 chains (932, 932, 931, 932, 954, 931 and 932 on clk, 104 on hclk) shifted on the routed netlist | 8 chains (935, 935, 934, 934, 934, 935 and 935 flops on clk, 104 on hclk) shifted on the routed netlist | see below |
-| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | 28 of 30 (93%), 19 of 20 (95%), the same three survivors | 27 of 30 (90%), 20 of 20 (100%) | see below |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches | 99.73% lines, 98.79% branches on the locked bench; 99.28% branches with the extra bench | see below |
+| core clock, slow corner 1.08 V 125 C, signed off | 8.51 ns | met: WNS +0.091 ns; +3.24 ns typical, +3.87 ns fast | met: +0.091 ns; +3.24 ns typical, +3.78 ns fast | met: WNS +0.225 ns; +3.30 ns typical, +4.05 ns fast | met: WNS +0.258 ns; +3.32 ns typical, +4.32 ns fast |
+| core clock after placement | within 5% (-0.43 ns) | -0.002 ns with the corner wire models | release 1.0's placement | +0.002 ns | +0.006 ns in run cp2 |
+| hold, every corner and mode | met | met: 0.053 ns at the fast corner, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.054 ns fast, 0.095 ns typical, 0.141 ns slow, func and shift | met: 0.040 ns fast, 0.107 ns typical, 0.162 ns slow, func and shift | met: 0.038 ns fast, 0.098 ns typical, 0.166 ns slow, func and shift |
+| fabric clock | 20 ns | met | met | met | met |
+| slew, load and fanout limits | the kit's and the SDC's | met, no violator | met, no violator | met, no violator | met, no violator |
+| a buffer between each port and the logic | sign-off's electrical check | met | met | met | met |
+| latency, last sample to energy word | at most 48 cycles, fixed | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist | 48 cycles on every result of every bench run, on RTL and on the routed netlist; every register equal to release 1.1's in every cycle (lockstep check) | 48 cycles on every result of every bench run, on RTL and on the routed netlist; the RTL is release 1.2's, whose lockstep check stands for it |
+| result interval | one set per 16 cycles | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
+| results bit-exact to the model | every field | every result compared, no mismatch, on RTL, both netlists and the routed netlist, three cases of it with slow and fast SDF delays | the same, with the new cases: RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs | RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs (three cases with slow and fast SDF delays) | RTL, gate-level bench 24 of 24, routed netlist 18 of 18 runs (three cases with slow and fast SDF delays) |
+| size | at most 66,000 synthesized logic cells | 62,341 logic cells, 72,563 with buffers and ties, 6,616 flops | the patched RTL resynthesized: 61,555 logic cells, 71,231 with buffers and ties, 6,641 flops; the routed design is release 1.0's with the ECO's 555 gates and 25 flops added | 53,158 logic cells, 56,373 with buffers and ties, 6,646 flops | release 1.2's synthesized netlist: 53,158 logic cells, 56,373 with buffers and ties, 6,641 flops (release 1.2's routed design adds five register clones) |
+| die and pins | 2:1, at most 4,303,000 um2, aspect 1.99 to 2.01 | 2933.28 x 1466.64 um (4,302,066 um2), aspect 2.000 | release 1.0's outline, pins and pin order (frozen check, abstract comparison) | release 1.0's outline, pins and pin order (frozen check against release 1.0's routed database) | 2789.64 x 1394.82 um (3,891,046 um2, goal at most 3,892,000 um2), aspect 2.000; release 1.0's pin names, edges, order, layers and shapes at new positions (frozen check, abstract comparison) |
+| ECO size | goals of the ECO configuration | n/a | 661 cells added, 346 removed, none of release 1.0 moved or resized, 2,376 nets rerouted | n/a (new place and route) | n/a (new place and route) |
+| utilization | 53% planned | 55.84% routed (cells and SRAMs over the core), within 50% to 56% | 55.96% | 50.2% routed; 47.8% at CI's placement, a listed miss | 53.1% at placement (53.1% at CI's), 55.51% routed |
+| routing layers | signals Metal2 to Metal5, grid on TopMetal1 | as specified; no TopMetal2 shape | as specified; no TopMetal2 shape | as specified | as specified; no TopMetal2 shape |
+| static IR drop | 2% per rail | 0.061% (0.73 mV) at sign-off, fed over all TopMetal1 straps | 0.061% (0.73 mV) | 0.051% (0.61 mV) | 0.046% (0.55 mV) |
+| DRC, antennas, routing | clean | 0 violations | 0 violations | 0 violations | 0 violations |
+| power | release 1.2: at most 80.0 mW in the workload run | 88.7 mW in the workload run (clock tree 29.8 mW) | 89.0 mW in the workload run (clock tree 30.0 mW) | 63.66 mW in the workload run (clock network 13.42 mW), goal at most 80.0 mW | 63.72 mW in the workload run (clock network 13.36 mW), goal at most 80.0 mW; 0.06 mW above release 1.2, from longer wires |
+| LVS, equivalence, crossings, gate-level bench | clean | passed | passed; equivalence against the resynthesized patched RTL | passed; equivalence against the patched RTL | passed; equivalence against release 1.2's patched RTL |
+| scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | 8 chains (932, 932, 931, 932, 954, 931 and 932 on clk, 104 on hclk) shifted on the routed netlist | 8 chains (935, 935, 934, 934, 934, 935 and 935 flops on clk, 104 on hclk) shifted on the routed netlist | 8 chains (934 flops in six, 933 in one on clk, 104 on hclk) shifted on the routed netlist |
+| mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | 28 of 30 (93%), 19 of 20 (95%), the same three survivors | 27 of 30 (90%), 20 of 20 (100%) | 27 of 30 (90%), 20 of 20 (100%) |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches | 99.73% lines, 98.79% branches on the locked bench; 99.28% branches with the extra bench | 99.73% lines, 99.28% branches with the extra bench |
 
 ## Releases
 
@@ -64,7 +65,92 @@ run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
 
 ## Release 1.3
 
-Release 1.3 places release 1.2's synthesized netlist on an outline sized for 53% utilization (specification, section Floorplan (release 1.3)).
+Release 1.2 kept release 1.0's outline, which was sized for release 1.0's
+larger netlist, and filled 47.8% of its core at placement, against the
+specification's 53%. Release 1.3 is release 1.2's block, bit for bit at
+its ports and registers, on a smaller outline derived by the
+specification's own rule from release 1.2's synthesized netlist: 2789.64 x
+1394.82 um (3,891,046 um2, aspect 2.00), against the locked goal of at most
+3,892,000 um2 in `signoff/corsica_bpm_compact.limits.toml` (specification,
+section Floorplan (release 1.3)).
+
+- The flow starts from release 1.2's synthesized netlist (`make
+  lp-synth`, copied by `make compact-synth`), so release 1.3's RTL,
+  mapping and equivalence reference are release 1.2's, and release 1.2's
+  lockstep check against release 1.1 stands for release 1.3 without a new
+  run. Releases 1.0, 1.1 and 1.2 keep their RTL, bench, model, cases,
+  constraints and scripts (run record *Release 1.3, smaller outline*, section Inputs of releases
+  1.0, 1.1 and 1.2).
+- Its floorplan, macro, pin and grid scripts are in `compact/` and derive
+  every position from the outline. The SRAM rows keep release 1.0's rule;
+  the energy table moves from the east end into the band at 0.7 of the
+  core width, and both tables get a 24 um halo on their pin edge. The pins
+  keep release 1.0's edges, order, layers and shapes at new positions: the
+  samples packed beside the SRAM rows that hold them, `clk` on the band's
+  center line, the results centered on it, the bus pins spread east of the
+  north row.
+- A review of the plan before the first run found one serious fault (row
+  P1 of the design review, the east end too full with the energy table
+  there) and four minor ones, whose fixes the specification carries.
+- The sign-off configuration `signoff/corsica_bpm_compact.toml` includes
+  the three limits files, holds release 1.0's pin order under `[frozen]`
+  (the outline and the positions are new), and checks equivalence
+  against release 1.2's patched RTL. `make signoff-1.3` runs the flow,
+  the views, `signoff` beside the routed netlist's bench, the own checks,
+  release 1.2's SRAM clock check, the views check and
+  `compact/compare_abstract.py`, which requires release 1.0's pin names,
+  edges, order, layers and shapes at the new outline.
+
+Run `cp1`, a development run in the project folder, placed the design at
+53.2% and -0.09 ns, and stopped in the incremental global route after the
+timing repair with one overflowing gcell at each south corner of the
+energy table (GRT-0116), where the nets that pass under the table cross
+its pin escapes. Both tables got a 24 um halo on their pin edge (a8e7c75).
+Run `cp2` is `make signoff-1.3 SIGNOFF_ARGS=--record` in a clean clone of
+a8e7c75 whose `build/` held only release 1.0's routed database and
+abstract LEF, for the frozen check and the abstract comparison. It placed
+the design at 53.1% and +0.006 ns, routed it globally without overflow,
+and reached GDS in 2 h 41 min at 12 threads, synthesis included, at
++0.258 ns setup and 0.051 ns hold in the flow's check. Its sign-off gave
+SIGNOFF PASS (29 passed; lock, rebuilt, levels, faults and record not
+applicable) in 70 minutes at 10 jobs: die 3,891,046 um2 against the goal
+of at most 3,892,000 um2, aspect 2.00, +0.258 ns setup at the slow corner,
+0.038 ns hold at the fast corner, 63.72 mW in the workload run. It passed
+the routed netlist's bench (18 of 18 runs), the own checks (scan shift
+through all eight chains, four-state, netlist latency of 48 cycles,
+utilization 55.51% routed), the views check and the abstract comparison
+with release 1.0's. Release 1.2's SRAM clock check fails on release 1.3
+as on release 1.2 (4 to 11 balancing buffers before each SRAM clock pin,
+14 pins), so `make signoff-1.3` exited with status 2 after 4 h 6 min; the
+pending list holds the row `compact-clock-check`. RELEASE_RUN_LINE
+
+| figure | release 1.2, run lp5 | release 1.3, run cp2 |
+|---|---|---|
+| die | 2933.28 x 1466.64 um (4,302,066 um2) | 2789.64 x 1394.82 um (3,891,046 um2) |
+| core | 4,039,616 um2 | 3,641,147 um2 |
+| utilization, placed / routed | 47.8% / 50.23% | 53.1% / 55.51% |
+| routed wire | 3,277,257 um | 3,523,399 um |
+| clock buffers / delay buffers | 1,729 / 84 | 1,677 / 75 |
+| `clk` sink arrival, slow corner, min / median / max | 2.390 / 3.194 / 3.384 ns | 2.478 / 3.060 / 3.419 ns |
+| setup, slow corner / hold, fast corner | +0.225 / +0.040 ns | +0.258 / +0.038 ns |
+| worst sample input / result output, setup, slow | +2.969 / +3.348 ns | +2.827 / +3.068 ns |
+| power: clock network / flip-flops / combinational / SRAMs / leakage | 13.419 / 24.550 / 9.588 / 15.974 / 0.129 mW | 13.360 / 24.570 / 9.719 / 15.965 / 0.104 mW |
+| power, total | 63.661 mW | 63.718 mW |
+
+Power rose by 0.057 mW (0.09%), against the specification's expectation
+of release 1.2's figure or a little below: switching power rose by 0.53
+mW with the routed wire, which is 7.5% longer on the smaller outline, and
+internal power fell by 0.45 mW with fewer clock and delay buffers. Where
+the extra wire comes from was measured by unit but not traced to a cause.
+The full comparison, the port paths of every group at both corners and
+the runs are in the run record *Release 1.3, smaller outline*; the
+integration notes give the new abstract's size, the pin positions
+(doc/pins_compact.rst) and what the chip's floorplan must change.
+
+Release 1.3's open items: the SRAM clock check's balancing buffers (row
+`compact-clock-check`, release 1.2's cause); the longer wire, whose cause
+was not traced; and `mp_gate`'s setup slack, 0.91 ns less than release
+1.2's (+3.12 ns) although its register stands nearer its pin, not traced.
 
 ## Release 1.2
 
@@ -320,11 +406,11 @@ lp-check-floorplan` and `make lp-check-placed` still run them. Release
 (`signoff/pending`, key `lp-check-floorplan/utilization`); release 1.3's
 has no listed miss and fails on any failed item.
 
-`make signoff` signs off the three releases from a clean `build/`, as
-three targets whose results carry over in `build/`. Measured one at a
-time they take about ten hours (4 h 20 min in run `final5`, 54 and 50
-minutes in run `final7`, about 6 hours in run `lp5`), more than one
-session, so they are run apart. Release 1.2's flow can run beside
+`make signoff` signs off the four releases from a clean `build/`, as
+four targets whose results carry over in `build/`. Measured one at a
+time they take about 14 hours (4 h 20 min in run `final5`, 54 and 50
+minutes in run `final7`, about 6 hours in run `lp5`, 4 h 6 min in run
+`cp2`), more than one session, so they are run apart. Release 1.2's flow can run beside
 release 1.0's, and `signoff-1.2` beside `signoff-1.1`, as in run `lp5`:
 
 - `make signoff-1.0` builds release 1.0's flow to GDS, writes the
@@ -364,6 +450,23 @@ release 1.0's, and `signoff-1.2` beside `signoff-1.1`, as in run `lp5`:
   checks, the SRAM clock check, the lockstep check, the views check and
   the abstract comparison 20 minutes. It exited with an error because the
   SRAM clock check fails, as listed.
+- `make signoff-1.3` makes release 1.2's patched copy and synthesized
+  netlist (`make lp-synth`), runs release 1.3's flow to GDS (`make
+  compact-finish`), writes its views into build/compact/views, and runs
+  `signoff` on `signoff/corsica_bpm_compact.toml` beside the routed
+  netlist's bench, then the own checks, release 1.2's SRAM clock check on
+  release 1.3 (`make compact-clock-check`), the views check and the
+  comparison of the abstract with release 1.0's (`make
+  compact-abstract`). Its frozen check reads release 1.0's routed
+  database and its abstract comparison release 1.0's views, so it
+  follows `signoff-1.0`; alone, it needs only those two files in
+  `build/`. In run `cp2`, a clean clone alone on the machine but for two
+  CI dry runs, it took 4 h 6 min: the flow 2 h 41 min at 12 threads,
+  synthesis included, the views 5 minutes, `signoff` at 10 jobs 70
+  minutes beside the routed bench at 5 processes (31 minutes), and the
+  own checks, the SRAM clock check, the views check and the abstract
+  comparison 10 minutes. It exited with an error because the SRAM clock
+  check fails, as listed.
 
 In run `three1`, one clean clone whose `build/` started empty (run record
 *Release 1.2, power recovery*, section Run three1), release 1.0's flow
@@ -397,8 +500,10 @@ lp-bench`, `make lp-function`, `make lp-synth`, `make lp-place`, `make
 lp-cts`, `make lp-route`, `make lp-finish`, `make lp-lockstep` and `make
 lp-clock-check`, and for release 1.3 `make compact-synth`, `make
 compact-place`, `make compact-cts`, `make compact-route`, `make
-compact-finish`, `make compact-clock-check`, `make compact-abstract` and
-`make doc/compact.png`.
+compact-finish`, `make compact-place-ci`, `make compact-early`, `make
+compact-check-floorplan`, `make compact-check-placed`, `make
+compact-clock-check`, `make compact-abstract`, `make doc/compact.png`,
+`make doc/compact_small.png` and `make doc/pins_compact.rst`.
 
 | folder | contents |
 |---|---|
@@ -418,6 +523,10 @@ compact-finish`, `make compact-clock-check`, `make compact-abstract` and
 
 ## Open items
 
+- Release 1.3's open items are listed in section Release 1.3: the SRAM
+  clock target of no balancing buffer, as in release 1.2, the routed wire
+  7.5% longer than release 1.2's with its cause not traced, and
+  `mp_gate`'s smaller setup slack.
 - Release 1.2's open items are listed in section Release 1.2: the SRAM
   clock target of no balancing buffer, the utilization on release 1.0's
   outline, and the mutant figure one below release 1.1's.
