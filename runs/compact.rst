@@ -195,6 +195,28 @@ The failure is listed in the pending list (row ``compact-clock-check``)
 beside release 1.2's. So ``make signoff-1.3`` ended with status 2 after
 14,784 s (4 h 6 min), every other part passing.
 
+Release run
+-----------
+
+The release run on run cp2's build, ``signoff run
+signoff/corsica_bpm_compact.toml --release -j 12 --out
+build/signoff/release_compact``, ran in the same clone at commit a043566,
+which adds the figures that run cp2 recorded and changes no input of the
+flow. It ran beside a CI dry run and gave SIGNOFF PASS in 3,519 s (59
+minutes)::
+
+    PASS  drc          3 of 3 items passed, 2414 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS corsica_bpm-compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+As in release 1.2's release run, the DRC ran the kit's main deck without
+its extra rules, which run cp2's sign-off had passed, and branch coverage
+counted the locked bench alone (409 of 414, 98.79%; 411 of 414 with
+release 1.2's extra bench in the sign-off run). The clone has no lock to
+compare; ``signoff run signoff/corsica_bpm_compact.toml --only lock`` in
+the project's own folder passed 3 of 3 items.
+
 Release 1.2 against release 1.3
 -------------------------------
 

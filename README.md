@@ -46,11 +46,14 @@ run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
 | LVS, equivalence, crossings, gate-level bench | clean | passed | passed; equivalence against the resynthesized patched RTL | passed; equivalence against the patched RTL | passed; equivalence against release 1.2's patched RTL |
 | scan | eight chains, shift through each | 8 chains (932, 932, 931, 931, 931, 931 and 932 flops on clk, 103 on hclk) shifted on the routed netlist | 8 chains (932, 932, 931, 932, 954, 931 and 932 on clk, 104 on hclk) shifted on the routed netlist | 8 chains (935, 935, 934, 934, 934, 935 and 935 flops on clk, 104 on hclk) shifted on the routed netlist | 8 chains (934 flops in six, 933 in one on clk, 104 on hclk) shifted on the routed netlist |
 | mutants | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | 28 of 30 (93%), 19 of 20 (95%), the same three survivors | 27 of 30 (90%), 20 of 20 (100%) | 27 of 30 (90%), 20 of 20 (100%) |
-| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches | 99.73% lines, 98.79% branches on the locked bench; 99.28% branches with the extra bench | 99.73% lines, 99.28% branches with the extra bench |
+| coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 99.73% lines, 98.83% branches | 99.73% lines, 98.79% branches on the locked bench; 99.28% branches with the extra bench | 99.73% lines, 98.79% branches on the locked bench (release run); 99.28% branches with the extra bench |
 
 ## Releases
 
-- **Release 1.3** (smaller outline): see section Release 1.3.
+- **Release 1.3** (smaller outline) is run `cp2` at a8e7c75, with its
+  figures recorded at a043566. Its sign-off gave SIGNOFF PASS with 29
+  checks passed and its release run SIGNOFF PASS with 30; release 1.2's
+  SRAM clock check fails on it, as listed.
 - **Release 1.2** (power recovery) is run `lp5`, with the flow at 72b036b
   and the sign-off at 5cb2e00. Its sign-off gave SIGNOFF PASS with 29
   checks passed and its release run SIGNOFF PASS with 30.
@@ -122,7 +125,16 @@ utilization 55.51% routed), the views check and the abstract comparison
 with release 1.0's. Release 1.2's SRAM clock check fails on release 1.3
 as on release 1.2 (4 to 11 balancing buffers before each SRAM clock pin,
 14 pins), so `make signoff-1.3` exited with status 2 after 4 h 6 min; the
-pending list holds the row `compact-clock-check`. RELEASE_RUN_LINE
+pending list holds the row `compact-clock-check`. The release run on the
+same build, `signoff run signoff/corsica_bpm_compact.toml --release` at
+12 jobs, started at a043566, which adds the recorded figures, gave
+SIGNOFF PASS (30 passed, `record` 19 of 19 against the figures just
+recorded) in 59 minutes, beside a CI dry run. Like release 1.2's, it ran
+the kit's main DRC deck without its extra rules, which it leaves out above
+10,000 cells (the sign-off run had passed them), and counted branch
+coverage on the locked bench alone (409 of 414, 98.79%). The lock was
+compared in the project's own folder (`signoff run ... --only lock`, 3 of
+3 passed).
 
 | figure | release 1.2, run lp5 | release 1.3, run cp2 |
 |---|---|---|
@@ -405,6 +417,11 @@ lp-check-floorplan` and `make lp-check-placed` still run them. Release
 1.2's floorplan check reports its utilization item as a listed miss
 (`signoff/pending`, key `lp-check-floorplan/utilization`); release 1.3's
 has no listed miss and fails on any failed item.
+
+A dry run of `.ci/run` in a clean clone with an empty HOME took 1,039 s
+alone at fe7911f (CI with release 1.2's placement took 1,257 s at
+0371f26) and 2,005 s
+at 8789066 beside release 1.3's release run.
 
 `make signoff` signs off the four releases from a clean `build/`, as
 four targets whose results carry over in `build/`. Measured one at a
