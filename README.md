@@ -421,7 +421,12 @@ has no listed miss and fails on any failed item.
 A dry run of `.ci/run` in a clean clone with an empty HOME took 1,039 s
 alone at fe7911f (CI with release 1.2's placement took 1,257 s at
 0371f26) and 2,005 s
-at 8789066 beside release 1.3's release run.
+at 8789066 beside release 1.3's release run. The last one, at ff9d5e9 and
+alone on the machine, took 1,854 s: every step ran 1.4 to 2.2 times
+slower than at fe7911f (the locked bench 210 s against 95 s, the
+mutants 826 s against 472 s) with no input of those steps changed, so
+the time varies with the machine, within the 60-minute limit and above
+the 20-minute aim.
 
 `make signoff` signs off the four releases from a clean `build/`, as
 four targets whose results carry over in `build/`. Measured one at a
