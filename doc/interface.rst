@@ -80,7 +80,8 @@ offset   name               type  reset    contents
 0x0100   ``WINDOW``         RW    256      bits 9:0, W. Bits 1:0 read 0. The written word, as an
                                            unsigned number, below 32 stores 32 and above 512
                                            stores 512
-0x0104   ``INTERVAL``       RW    256      bits 15:0, I. A write below 16 stores 16
+0x0104   ``INTERVAL``       RW    256      bits 15:0, I. Bits 31:16 of the written word are
+                                           ignored, and bits 15:0 below 16 store 16
 0x0108   ``MODE``           RW    0        bits 3:0, beam mode
 0x010C   ``TAU_MODEL``      RW    0        bits 23:0, signed, turns/m, 18 fraction bits
 0x0110   ``SPACING12``      RW    0x0500   bits 15:0, L12, metres UQ8.8
@@ -144,8 +145,8 @@ pulse's sample 0 is in the input register. It falls at the edge that ends
 the cycle in which the first sample with ``mp_gate`` low is in the input
 register, so it reads 0 from the second cycle after the pulse's last
 sample. With a one-cycle gap between pulses it reads 0 for exactly one
-cycle. Bit 17 falls at the edge that ends the 64th cycle in which bit 16
-reads 0 after a pulse, unless another pulse has started.
+cycle. Bit 17 rises with bit 16. It falls at the edge that ends the 64th cycle in
+which bit 16 reads 0 after a pulse, unless another pulse has started.
 
 ``PULSES`` counts pulse starts. It steps by one at the clock edge that ends
 the cycle of a pulse's sample 0, the same edge at which ``STATUS`` bit 16
@@ -188,9 +189,10 @@ Capture sample s = 0 is the oldest of the last pulse's kept samples, and
 s = capture count - 1 the newest. Word w of a sample is bits 32w+31 to 32w
 of its 192-bit word for w = 0 to 5, so channel c lies in bits 14c+13 to 14c
 of the concatenation of words 5 down to 0. Words 6 and 7, and every word of
-a sample s at or above the capture count, read 0. A capture read while a
-pulse is in progress (``STATUS`` bit 16 high in the cycle in which the
-core side makes the access) ends with ERROR.
+a sample s at or above the capture count, read 0. A capture read ends with
+ERROR when a sample of a pulse, sample 0 included, is in the input register
+in the cycle in which the read is made, one cycle ahead of ``STATUS`` bit
+16.
 
 Where requests meet
 -------------------
@@ -217,9 +219,10 @@ energy table bus access and the sequencer read  as for the gain table
 capture read and the port B outgoing read       no meeting: the outgoing reads are made only in a pulse,
                                                 when a capture read ends with ERROR, and the first one
                                                 comes at sample W - 1, at least 31 cycles after the start
-capture read and a pulse start                  the read is judged in the cycle the core side makes it;
-                                                if the pulse started before that cycle, the read ends
-                                                with ERROR
+capture read and a pulse start                  the read ends with ERROR when a sample of the pulse,
+                                                sample 0 included, is in the input register in the
+                                                cycle in which the read is made. A read made in the
+                                                cycle of the first sample after the pulse is served
 two bus transfers                               the bridge holds one access at a time; a second transfer
                                                 waits in its address phase behind ``hreadyout`` low
 ``PULSES`` read and a pulse start               a read in the cycle of sample 0 returns the count before
@@ -236,7 +239,12 @@ two bus transfers                               the bridge holds one access at a
 Resets
 ------
 
-``rst_n`` alone resets the core. The staging and active configuration sets
+``rst_n`` alone resets the core. The core reset starts at the sixth ``clk``
+edge after ``rst_n`` falls and ends at the sixth ``clk`` edge after
+``rst_n`` rises. ``BRIDGE`` bit 0 rises at the second ``hclk`` edge after
+the core reset starts and falls at the second ``hclk`` edge after it ends
+(one edge later where a synchronizer's first stage meets the change). The
+staging and active configuration sets
 return to the values in the register table, the result buses, ``STATUS``
 and ``PULSES`` go to 0, and the SRAM contents stay, with the capture count
 at 0. ``BRIDGE`` bit 1 is set once the core reset reaches ``hclk`` and stays

@@ -36,7 +36,10 @@ input register). A sample belongs to a pulse when its registered
 ``mp_gate`` and ends at its fall. After the core reset the block waits for
 ``mp_gate`` to be seen low once, in the input register in a cycle after the
 reset has ended, before a rise can start a pulse, so a pulse already in
-progress when ``rst_n`` is released is ignored.
+progress when ``rst_n`` is released is ignored. The input register takes
+``mp_gate`` from the seventh ``clk`` edge after ``rst_n`` rises, so a rise
+starts a pulse only if ``mp_gate`` was registered low at that edge or
+later.
 
 Samples of a pulse are numbered n = 0, 1, 2 and so on from the first one.
 The demodulation phase is p = n mod 4.
@@ -153,7 +156,9 @@ The two ports never address the same word in one cycle, including at W =
 When the pulse ends the writes stop, so the SRAMs hold the last
 min(N, 512) samples of the pulse, where N is the number of samples in it.
 This count is the capture count. During a pulse it counts the samples taken
-so far, up to 512. Port B then serves capture reads. A core
+so far, up to 512. In the cycle in which sample n is in the input register
+the count is min(n, 512) for n of 1 or more, and in the cycle of sample 0
+it is still the previous pulse's count. Port B then serves capture reads. A core
 reset sets the capture count to 0 and leaves the SRAM contents alone.
 
 Calibration
@@ -275,8 +280,8 @@ Results
 -------
 
 Each interval gives one result set at the east output register:
-``res_energy`` (E), ``res_phase`` (phi_b in bits 16b+15 to 16b for BPMs
-b = 1 to 3, at bit offsets 0, 16 and 32) and ``res_amp`` (the amplitude of
+``res_energy`` (E), ``res_phase`` (phi_b in bits 16(b-1)+15 to 16(b-1) for
+BPMs b = 1 to 3, at bit offsets 0, 16 and 32) and ``res_amp`` (the amplitude of
 sum b at the same offsets), with ``res_valid`` high for one cycle. Outputs
 hold their values between strobes and are 0 after the core reset.
 
