@@ -49,19 +49,15 @@ check-placed: place
 four-state:
 	scripts/four_state.sh
 
-# continuous integration: the model tests and cases of releases 1.0 and
-# 1.1, the benches of releases 1.0 and 1.1, release 1.2's function checks,
-# and beside them release 1.3's flow up to the placed design with its checks
-# (release 1.3's RTL is release 1.2's)
-ci: check-cases model-test eco-check-cases eco-model-test lp-source
+# continuous integration: release 1.4's model tests and cases, its bench,
+# mutants and coverage, and beside them its flow up to the placed design
+# with its checks
+ci: r14-check-cases r14-model-test
 	$(MAKE) -j 2 ci-function ci-layout SOURCES_READY=1
 
-ci-function: bench
-	$(MAKE) eco-bench
-	$(MAKE) lp-function
-	$(MAKE) lp-lockstep
+ci-function: r14-function
 
-ci-layout: compact-early compact-check-floorplan compact-check-placed lp-four-state
+ci-layout: r14-early r14-check-floorplan r14-check-placed r14-four-state
 
 # layout picture of the placed design for the documents
 doc/placed.png: $(results)/3_place.odb flow/image.tcl
@@ -87,17 +83,11 @@ SIGNOFF_JOBS ?= 10
 # The hand-off views come first, and the routed netlist's bench runs on their
 # SPEF beside the sign-off run, which takes the other cores.
 ROUTED_JOBS ?= 5
-# Releases 1.0, 1.1, 1.2 and 1.3 are signed off one after the other. Each part
-# can also be made alone: signoff-1.1 takes release 1.0's routed database
-# from build/ as signoff-1.0 or an earlier make left it, and so does
-# signoff-1.2 and signoff-1.3 for their frozen checks, and signoff-1.3 takes
-# release 1.0's views for its abstract comparison.
-signoff:
-	status=0; $(MAKE) signoff-1.0 || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
-	$(MAKE) signoff-1.2 || status=1; \
-	$(MAKE) signoff-1.3 || status=1; \
-	exit $$status
+# Release 1.4 is the delivered release. Its sign-off also makes release
+# 1.0's routed database and views, which its frozen check and abstract
+# comparison read. The sign-off targets of releases 1.0 to 1.3 stay for
+# reference and are not part of make signoff.
+signoff: signoff-1.4
 
 signoff-1.0: finish
 	status=0; $(MAKE) views || status=1; \
@@ -197,3 +187,4 @@ signoff-1.1: eco-source eco-finish
 	exit $$status
 include lowpower/lowpower.mk
 include compact/compact.mk
+include release14/release14.mk

@@ -114,11 +114,12 @@ offset   name               type  reset    contents
 
 Unused bits read 0. ``VECTORj`` phases are the CORDIC phases before
 reference subtraction, and amplitudes are those of the specification's
-section CORDIC. ``ENERGY``, ``TAU`` and ``RESULTS`` change one cycle after
-``res_valid``. Each ``VECTORj`` changes when its vector leaves the CORDIC,
-up to 15 cycles earlier, so a word is always one vector of one interval,
-but a sequence of reads can mix two intervals. Reading ``RESULTS`` before
-and after such a sequence shows whether it did.
+section CORDIC. ``ENERGY``, ``TAU``, ``RESULTS`` and all 16 ``VECTORj``
+words change together, one cycle after ``res_valid``, and then hold that
+interval's values. Equal ``RESULTS`` reads before and after a sequence of
+reads therefore mean that every ``VECTORj`` word read in between belongs to
+the interval whose result ``RESULTS`` counts, whatever the order of the
+reads.
 
 Registers 0x0100 to 0x0128 form the staging set, and a read returns the
 staging value. The pipeline uses the active set, which a write to
