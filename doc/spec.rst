@@ -244,11 +244,25 @@ half a turn of the 24-bit range never reaches in operation.
 
 Consistency. For three BPMs in line the true differences satisfy
 L12 u23 = L23 u12. The longer adjacent pair (u23 when L23 >= L12,
-otherwise u12) is also tried one turn lower and one turn higher, and the
-candidate with the smallest ``|L12 u23 - L23 u12|`` is kept, with ties
-preferring no change, then one turn lower. This removes a one-turn error
-that a disturbed interval would otherwise lock into the prediction loop
-when the spacings are unequal.
+otherwise u12) is also tried one turn lower and one turn higher, each with
+its 24-bit wrap. A candidate is taken only when its mismatch
+``|L12 u23 - L23 u12|`` is below a quarter of the shorter spacing times one
+turn (``4 |L12 u23 - L23 u12| < min(L12, L23) 2^16`` in the stored formats),
+and otherwise u12 and u23 are kept. At most one candidate can meet the
+bound, and none when the shorter spacing is 0. The step removes a one-turn
+error that a disturbed interval would otherwise lock into the prediction
+loop when the spacings are unequal.
+
+Recovery. With weights that make the estimate exact (w12 L12 + w23 L23 +
+w13 (L12 + L23) = 1) and the longer spacing at most 12 times the shorter,
+the loop recovers from one disturbed interval in which one pair difference
+is off by less than 3/8 turn, or both by less than 0.31 turn. Tau returns
+to its undisturbed value from the first interval after the disturbed one,
+or from the second where the longer spacing is 4 or more times the
+shorter. A larger error can lock a turn into the loop. For example, 0.45
+turn on the shorter pair at spacings of 4 and 7 m is taken for a turn on
+the longer pair, and the loop then settles with both pairs a turn off,
+whose mismatch is exactly a quarter of the shorter spacing.
 
 Combination. u13 = u12 + u23, kept exact in 25 bits, and
 
@@ -536,7 +550,7 @@ gate                                   bank                                   en
 ``control/config_gate[0..10]``         staging configuration words            bus write of that word
 ``control/commit_gate``                active configuration set               ``COMMIT`` write
 ``control/result_gate``                result registers for the bus           result set valid
-``control/vector_bank[0..15].icg``     captured vectors                       vector valid in that slot
+``control/vector_bank[0..15]``         captured vectors, from release 1.4     see below
 =====================================  =====================================  ============================
 
 Release 1.2 adds the gates below, each with its enable as release 1.1's
@@ -552,7 +566,7 @@ gate                                bank                            enable      
                                     stages
 ``time_of_flight/copy_gate``        spacings, weight sums and       ``phase_valid & phase_first &             once a pulse
                                     pair order                      (phase_slot == 0)``
-``time_of_flight/step_gate``        unwrap steps and spreads        ``model_step``                            once a pulse
+``time_of_flight/step_gate``        consistency bounds              ``model_step``                            once a pulse
 ``time_of_flight/reference_gate``   reference phase                 ``phase_valid & (phase_slot == 0)``       1/16
 ``time_of_flight/phase1_gate``      BPM 1 phase                     ``phase_valid & (phase_slot == 5)``       1/16
 ``time_of_flight/phase2_gate``      BPM 2 phase                     ``phase_valid & (phase_slot == 10)``      1/16
@@ -589,7 +603,18 @@ clock: ``pulse_start``, ``model_step``, ``difference_valid``,
 ``blend_valid``, ``energy_valid`` and ``res_valid``. The names
 ``strobe_now`` and ``strobed_now`` stay, because the testbench's copy
 probes read them. With the 31 gates of releases 1.0 and 1.1 the block
-holds 53 gates, and the flow stops before the clock tree on any other
+held 53 gates in releases 1.2 and 1.3.
+
+Release 1.4 holds every vector in one of two staging banks as it leaves the
+CORDIC, the banks taking turns by interval, and loads all 16 visible
+``VECTORj`` words from the bank last completed on ``control/result_gate``,
+so that they change together with ``RESULTS``. Each slot has one gate per
+staging bank (``control/vector_bank[j].stage[b].icg``, enabled by vector
+valid in slot j while the fill bank is b), which replaces the slot's single
+gate. An interval's result comes 13 cycles after its last vector and the
+next interval's last vector at least 16 cycles after that, so the bank last
+completed when the result is valid always holds the result's interval. The
+block holds 69 gates, and the flow stops before the clock tree on any other
 count.
 
 Resets. Every gated bank has the core's asynchronous reset, which sets

@@ -62,9 +62,9 @@
       "+test=gaps",
       "+test=energy_edges +then=count_wrap",
       "+test=windows",
-      "+test=unwrap +then=extremes",
+      "+test=unwrap +then=extremes,recovery",
       "+test=tables +then=spacing,rounding,table_guard",
-      "+test=capture +then=wrap",
+      "+test=capture +then=wrap,vector_sequence",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both +verilator+rand+reset+2 +then=reset_flags",
