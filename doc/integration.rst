@@ -524,3 +524,28 @@ balancing buffers in front of them, against the specification's target
 of none, as release 1.2's do (1 to 9); each SRAM is clocked 0.80 to 1.24
 ns before its read registers. This does not change the block's ports or
 views, and the open items above apply to release 1.3 as well.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's macro with two corrections of the function
+(*Corsica-BPM interface*, section Registers, and *Corsica-BPM
+specification*, section Time of flight). It keeps release 1.3's outline,
+pins, supplies and grid, which the same scripts derive from the same
+outline, and comes as a new place and route with new views, made as for
+release 1.3. The chip's floorplan does not change. Its timing uses release
+1.4's Liberty views and SDC.
+
+The views come with a list of cloned registers (clones.rst beside them),
+written from the run's clone table and the sign-off timing, which maps
+every copy in the netlist to its register. Run fix1 cloned no register,
+so the netlist's registers keep their RTL names.
+
+Software sees two changes. All 16 ``VECTORj`` words change together with
+``RESULTS``, one cycle after ``res_valid``, and ``TAU`` returns to the
+true time of flight after one disturbed interval within the bounds that
+the specification gives.
+
+Release 1.4 is not signed off: run fix1's flow check after its ECO rounds
+reads -0.020 ns of setup at the slow corner and -0.002 ns of hold, and
+the figures of release 1.3 above do not apply to it.

@@ -1,0 +1,123 @@
+Release 1.4, two corrections of the function
+=============================================
+
+Release 1.4 corrects two faults of release 1.3's function and hands over a
+list of cloned registers with its views. It is a new place and route of
+the corrected RTL on release 1.3's outline, floorplan, pin and grid
+scripts (specification, section Floorplan (release 1.3)). This record holds
+the faults, the corrections and their tests, and run fix1.
+
+Faults
+------
+
+VECTOR reads. Release 1.2's registers loaded each ``VECTORj`` when its
+vector left the CORDIC, 13 to 28 cycles before ``RESULTS`` stepped on
+``res_valid``. Equal ``RESULTS`` reads around a sequence of ``VECTOR``
+reads therefore did not mean one interval. On release 1.2's RTL the new
+bench run ``vector_sequence`` fails 8 sequences, all with the first read
+53 to 63 cycles before a result strobe::
+
+    FAIL at 1156384.700 ns: vector sequence 4 at offset -56: RESULTS 2 before and after, so every word must be of set 1: VECTOR15 135359f4 (set 1) VECTOR4 051962ca (set 2)
+
+Each vector is now held in one of two staging banks as it leaves the
+CORDIC, the banks taking turns by interval, and all 16 visible words load
+from the bank last completed on the result gate, in the cycle in which
+``RESULTS`` steps. One staging bank is not enough at an interval of 16
+cycles, since the next interval's vectors 0 to 11 leave the CORDIC before
+the result. The change adds 1,024 flip-flops and 16 clock gates (69 in
+all, the figure that the clock plan now checks).
+
+Time of flight. The consistency step kept the candidate with the smallest
+mismatch, so a disturbance of the shorter pair was answered with a turn on
+the longer pair. With L12 = 2 m, L23 = 2.5 m and BPM 1 shifted by 0.45 turn
+for one interval, the next clean interval unwrapped both pairs a turn high,
+a state whose residue no single turn lowers, and ``TAU`` stayed at
+0x03CCCD (0.95 turn/m, true 0.5) for the rest of the pulse. A candidate is
+now taken only when its mismatch is below a quarter of the shorter
+spacing. In the RTL the two bounds of each candidate are two sign tests on
+the carry-save mismatch, with constants formed once a pulse, in the same
+cycle as release 1.2's three tests. On release 1.2's RTL the new bench run
+``recovery`` reads::
+
+    TAU after the clean tail of pulse 0 reads 0003cccd, expected 00020000 (tau_model 00020000)
+
+and pulses 1 to 3 lock at 0x003333, 0x03CCCD and 0x003333.
+
+Recovery. ``model/flight_recovery.py`` runs the loop in exact arithmetic
+over every unequal pair of spacings of 1 to 7 m, three weightings (w13 = 0
+with halves, equal weights, and weights in proportion to the spacings as
+in row S3) and four values of tau, with one pair difference off by 0.4 or
+0.45 turn, either sign, for one interval. A lock is a tau that is not
+exact 20 clean intervals later.
+
+=================================  ================
+rule                               locks of 4,032
+=================================  ================
+no step                            136
+release 1.2, smallest mismatch     696
+release 1.4, quarter bound         48
+=================================  ================
+
+Tau cancels out of the loop, so every count is a multiple of four. All 48
+locks of the new rule are at spacings of 4 and 7 m with 0.45 turn on the
+shorter pair, which the step takes for a turn on the longer pair
+(0.45 > 3 / (4 x 1.75)); the loop then settles with both pairs a turn off,
+whose mismatch is exactly a quarter of the shorter spacing. At those
+spacings the equal and proportional weightings recover without the step,
+so there the step still locks a turn that the unwrap alone would not keep.
+An exhaustive check in exact arithmetic over spacing ratios of 1 to 12 in
+steps of 1/64 and weight splits in steps of 1/40 found no lock below 3/8
+turn on one pair or 0.31 turn on both, which is the statement of the
+specification's section Time of flight. ``test_recovery`` checks it on the
+bit-exact loop at 60,480 disturbances, up to the bounds less one LSB, and
+fails with release 1.2's rule and without the step. The bounds are tight:
+3/8 is approached as the ratio nears 2 from below, and the two-pair bound
+is (3 - sqrt(3))/4, about 0.317 turn, at a ratio near 1.366.
+
+The wrap case no longer saturates the predictions, since the step no
+longer carries a wrapped value back by one turn. It was rebuilt so that a
+disturbed interval makes the next unwrap pass the 24-bit limit and the
+step's candidate, one turn back, wraps onto the true value, in each pair
+and for both signs of tau. That case passes on release 1.2's RTL too.
+
+Run fix1
+--------
+
+Run fix1 is ``make r14-finish`` in the project folder at 41a8d5f, on a new
+machine whose ``build/`` started empty, with release 1.0's flow (``make
+finish``) at 8 threads beside it for the frozen check and the abstract
+comparison, and bench and model runs beside it. The first attempt
+stopped at the clock plan, which still expected release 1.2's 53 gates::
+
+    [ERROR FLW-0945] clk reaches 69 clock gates, planned 53
+
+The plan's count became 69 (``release14/clock.tcl``), which only the tree
+step reads, and make went on from the placed design. The flow took 4 h 10
+min to GDS at 12 threads on a loaded machine (detailed route 1 h 17 min,
+the ECO rounds 1 h 55 min).
+
+=====================================  ==========  ==========
+stage                                  setup (ns)  hold (ns)
+=====================================  ==========  ==========
+placement                              +0.003      n/a
+tree, after repair (flow's view)       -0.277      0.049
+global route, after repair             -0.669      0.050
+detailed route, flow check             -0.016      -0.027
+ECO rounds, flow check                 -0.020      -0.002
+=====================================  ==========  ==========
+
+The cloning stage found 99 registers with a fanout of 32 or more and
+cloned none: ``time_of_flight/long23``, which now selects the eight
+consistency constants, came nearest at -0.984 ns with a tree of 0.720 ns.
+The SRAM clock schedule moved all 14 SRAM clock pins and removed 48
+balancing buffers. The first global route left no overflow (25.52% of the
+resources). The ECO stage's timing round reached +0.071 ns in its own
+estimate, but the rerouted block read -0.020 ns once extracted, on
+``calibration/scaled_r[23]``, and its three limit rounds left the setup
+and hold figures where they were::
+
+    [INFO FLW-0955] 5_2_route: setup -0.016 ns, hold -0.027 ns, 5 antenna violations, 4 slew, 7 load, 2 fanout
+    [INFO FLW-0955] 5_3_eco: setup -0.020 ns, hold -0.002 ns, 0 antenna violations, 0 slew, 0 load, 3 fanout
+
+The routed block has 3,689,569 um of wire. The layout picture is
+doc/release14.png (``make doc/release14.png``).

@@ -13,14 +13,15 @@ output interval (down to 16 cycles) at a fixed latency of 48 cycles. A
 reads back the last 512 samples of each macropulse. The block is one flat
 hard macro in IHP SG13G2 with six two-port and two single-port SRAMs.
 
-![routed layout of release 1.3](doc/compact_small.png)
+![routed layout of release 1.4](doc/release14_small.png)
 
-The picture is release 1.3's routed block from run `cp2` at a8e7c75
-(`make doc/compact.png`, full size in doc/compact.png).
+The picture is release 1.4's routed block from run `fix1` at 41a8d5f
+(`make doc/release14.png`, full size in doc/release14.png).
 
 ## Targets and measured results
 
-Release 1.0's figures come from run `final5` (9dd73be), release 1.1's from
+Release 1.4's figures are in section Release 1.4. Release 1.0's figures
+come from run `final5` (9dd73be), release 1.1's from
 run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
 `lp5` (flow at 72b036b, sign-off at 5cb2e00).
 
@@ -50,6 +51,10 @@ run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
 
 ## Releases
 
+- **Release 1.4** (two corrections of the function and the clone list)
+  is run `fix1` at 41a8d5f, with its tests at d75f203. It is not signed
+  off: its flow ended 0.020 ns short of setup and 0.002 ns short of hold
+  in the flow's own check (section Release 1.4).
 - **Release 1.3** (smaller outline) is run `cp2` at a8e7c75, with its
   figures recorded at a043566. Its sign-off gave SIGNOFF PASS with 29
   checks passed and its release run SIGNOFF PASS with 30; release 1.2's
@@ -65,6 +70,59 @@ run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
   sign-off gave SIGNOFF PASS with 28 checks passed and its release run
   SIGNOFF PASS with 29. Run `three1` at 1a595aa gave SIGNOFF PASS with 29
   passed in both.
+
+## Release 1.4
+
+Release 1.4 corrects two faults of release 1.3's function and hands over
+a list of cloned registers with its views. It is release 1.3's outline,
+floorplan, pin and grid scripts with corrected RTL, as a new place and
+route (run record *Release 1.4, two corrections of the function*).
+
+- `VECTORj` words now change together with `RESULTS`, `ENERGY` and `TAU`,
+  one cycle after `res_valid`, so equal `RESULTS` reads around a sequence
+  of `VECTOR` reads mean one interval (*Corsica-BPM interface*, section
+  Registers). Each vector is held in one of two staging banks, by
+  interval, which adds 1,024 flip-flops and 16 clock gates.
+- The time-of-flight step takes a turn on the longer pair only where it
+  leaves a mismatch below a quarter of the shorter spacing. One disturbed
+  interval on the shorter pair no longer locks a turn into the loop
+  (L12 = 2 m, L23 = 2.5 m, BPM 1 off by 0.45 turn: `TAU` stayed at 0.95
+  turn/m on release 1.3, and returns to 0.5 now). The specification's
+  section Time of flight states which single-interval disturbances the
+  loop recovers from.
+- `make signoff-1.4` writes the list of cloned registers from the run's
+  clone table and sign-off timing into build/release14/views/clones.rst,
+  beside the views, and `make doc/clones.rst` copies it. Run `fix1`
+  cloned none of the 99 registers with a fanout of 32 or more.
+- The RTL, model, bench and cases are `release14/rtl.patch` on release
+  1.2's patched copy (`make r14-source`), written by
+  `release14/make_patch.sh` from a corrected copy. The tests that fail
+  on release 1.2's RTL and pass on release 1.4's are the bench runs
+  `vector_sequence` and `recovery` and the model tests
+  `test_half_turn_fault`, `test_recovery` and `test_quarter_bound` with
+  their siblings. The cases `spacing` and `wrap` change with the rule.
+- The sign-off configuration is `signoff/corsica_bpm_release14.toml`,
+  release 1.3's with the new RTL. The clock plan expects 69 gates
+  (`release14/clock.tcl`).
+
+Run `fix1` (`make r14-finish` in the project folder at 41a8d5f, on a new
+machine whose `build/` started empty) placed the design at +0.003 ns,
+routed it globally without overflow and reached GDS in 4 h 10 min at 12
+threads on a loaded machine. Its flow check after the ECO rounds reads
+-0.020 ns of setup on `calibration/scaled_r[23]` at the slow corner and
+-0.002 ns of hold, with no antenna, slew or load miss. Release 1.4 is
+therefore not signed off, and its figures below are the flow's.
+
+| figure | release 1.3, run cp2 | release 1.4, run fix1 |
+|---|---|---|
+| setup, slow corner | +0.258 ns (sign-off) | -0.020 ns (flow check after the ECO rounds) |
+| hold | 0.038 ns fast corner (sign-off) | -0.002 ns (flow check) |
+| placement setup | +0.006 ns | +0.003 ns |
+| global route | no overflow, 24.26% | no overflow, 25.52% |
+| wire | 3,523,399 um | 3,689,569 um |
+| clock gates | 53 | 69 |
+| registers cloned | not listed: `make signoff-1.3` wrote no clone list | none of 99 candidates (build/release14/views/clones.rst) |
+| function tests | bench 16 of 16 | bench 16 of 16 runs with `vector_sequence` and `recovery`; model tests 72 passed |
 
 ## Release 1.3
 
@@ -399,37 +457,46 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks that the generated cases are current and runs the model's tests,
-for release 1.0 and for release 1.1's patched copy. Then it runs
-`signoff` on the benches of release 1.0 and release 1.1 (lock, design and
-bench), and on release 1.2's bench, mutants and coverage, and the lockstep
-check of release 1.2 against release 1.1. Release 1.3's RTL is release
-1.2's, so these function checks serve both. Beside them it takes release
-1.3 through release 1.2's synthesis, its own floorplan and a legal
-placement (a variant of its own, without the setup repair at placement)
-and runs the early sign-off of `signoff/corsica_bpm_compact.toml`, the
-floorplan check (`compact/check_floorplan.py`) and the placed-design check
-on it, and the four-state simulation of release 1.2's RTL. CI runs
-no flow of releases 1.0, 1.1 and 1.2 and no mutants or coverage of
-releases 1.0 and 1.1; `make function`, `make eco-function`, `make early`,
-`make check-floorplan`, `make check-placed`, `make lp-early`, `make
-lp-check-floorplan` and `make lp-check-placed` still run them. Release
-1.2's floorplan check reports its utilization item as a listed miss
-(`signoff/pending`, key `lp-check-floorplan/utilization`); release 1.3's
-has no listed miss and fails on any failed item.
+It covers release 1.4, the delivered release. It checks that release
+1.4's generated cases are current (`make r14-check-cases`) and runs its
+model tests, then runs `signoff` on its bench, mutants and coverage (`make
+r14-function`). Beside them it takes release 1.4 through synthesis, release
+1.3's floorplan and a legal placement (a variant of its own, without the
+setup repair at placement) and runs the early sign-off of
+`signoff/corsica_bpm_release14.toml`, the floorplan check
+(`compact/check_floorplan.py`), the placed-design check and the four-state
+simulation of release 1.4's RTL.
 
-A dry run of `.ci/run` in a clean clone with an empty HOME took 1,039 s
-alone at fe7911f (CI with release 1.2's placement took 1,257 s at
-0371f26) and 2,005 s
-at 8789066 beside release 1.3's release run. The last one, at ff9d5e9 and
-alone on the machine, took 1,854 s: every step ran 1.4 to 2.2 times
-slower than at fe7911f (the locked bench 210 s against 95 s, the
-mutants 826 s against 472 s) with no input of those steps changed, so
-the time varies with the machine, within the 60-minute limit and above
-the 20-minute aim.
+The checks of releases 1.0 to 1.3 and release 1.1's metal ECO stay in the
+tree outside CI and `make signoff`; they were last run at d55c41e, whose
+README gives their CI and sign-off (`make signoff-1.0` to `make
+signoff-1.3`, `make function`, `make eco-function`, `make lp-function`,
+`make lp-lockstep` and the placed-design checks of each release). Release
+1.2's lockstep check compares every register with release 1.1's and does
+not apply to release 1.4, whose `VECTOR` and time-of-flight registers
+differ by design; it was not run on release 1.4.
 
-`make signoff` signs off the four releases from a clean `build/`, as
-four targets whose results carry over in `build/`. Measured one at a
+A dry run of `.ci/run` for release 1.4 in a clean clone with an empty
+HOME is recorded in section Release 1.4. Earlier dry runs, which ran the
+checks of releases 1.0 to 1.3, took 1,039 to 2,005 s.
+
+`make signoff` is `make signoff-1.4`. It builds release 1.0's flow to GDS
+(`make finish`) and its views, which the frozen check and the abstract
+comparison read, runs release 1.4's flow to GDS (`make r14-finish`), writes
+its views into build/release14/views, and runs `signoff` on
+`signoff/corsica_bpm_release14.toml` (`SIGNOFF_JOBS`, default 10) beside
+the routed netlist's bench (`ROUTED_JOBS`, default 5), then the own
+checks, release 1.2's SRAM clock check on release 1.4 (`make
+r14-clock-check`), the views check, the abstract comparison with release
+1.0's (`make r14-abstract`) and the clone list (`make r14-clones`). In run
+`fix1`, release 1.0's flow took 3 h 46 min at 8 threads beside release 1.4's
+flow (4 h 10 min at 12 threads, with bench and model runs on the
+machine).
+
+The notes below give the earlier releases' targets as they were measured.
+
+Up to d55c41e, `make signoff` signed off the four releases from a clean
+`build/`, as four targets whose results carry over in `build/`. Measured one at a
 time they take about 14 hours (4 h 20 min in run `final5`, 54 and 50
 minutes in run `final7`, about 6 hours in run `lp5`, 4 h 6 min in run
 `cp2`), more than one session, so they are run apart. Release 1.2's flow can run beside
@@ -511,6 +578,7 @@ same build:
     signoff run signoff/corsica_bpm_eco.toml --release --out build/signoff/release_eco
     signoff run signoff/corsica_bpm_low_power.toml --release --out build/signoff/release_low_power
     signoff run signoff/corsica_bpm_compact.toml --release --out build/signoff/release_compact
+    signoff run signoff/corsica_bpm_release14.toml --release --out build/signoff/release_release14
 
 Other targets: `make bench`,
 `make cases`, `make synth`, `make place`, `make finish`, `make views`,
@@ -525,7 +593,15 @@ compact-place`, `make compact-cts`, `make compact-route`, `make
 compact-finish`, `make compact-place-ci`, `make compact-early`, `make
 compact-check-floorplan`, `make compact-check-placed`, `make
 compact-clock-check`, `make compact-abstract`, `make doc/compact.png`,
-`make doc/compact_small.png` and `make doc/pins_compact.rst`.
+`make doc/compact_small.png` and `make doc/pins_compact.rst`, and for
+release 1.4 `make r14-source`, `make r14-check-cases`, `make
+r14-model-test`, `make r14-bench`, `make r14-function`, `make r14-synth`,
+`make r14-place`, `make r14-cts`, `make r14-route`, `make r14-finish`,
+`make r14-place-ci`, `make r14-early`, `make r14-check-floorplan`, `make
+r14-check-placed`, `make r14-four-state`, `make r14-clock-check`, `make
+r14-abstract`, `make r14-clones`, `make doc/release14.png`, `make
+doc/release14_small.png`, `make doc/pins_release14.rst` and `make
+doc/clones.rst`.
 
 | folder | contents |
 |---|---|
@@ -536,15 +612,34 @@ compact-clock-check`, `make compact-abstract`, `make doc/compact.png`,
 | `eco/` | release 1.1: the RTL and bench patches, the ECO's flow settings, netlist change, routing and check scripts |
 | `lowpower/` | release 1.2: the RTL patch, the flow settings, release 1.0's pin placement and its generator, the gate-count and SRAM clock checks, the CI placement step and the picture script |
 | `compact/` | release 1.3: the flow settings, the floorplan, macro, pin and grid scripts, the floorplan check and the abstract comparison against release 1.0's |
+| `release14/` | release 1.4: the RTL, model, bench and case patch and its generator, the flow settings, the clock plan's gate count and the make targets |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | flow settings and the team's floorplan, macro, pin, grid, scan, clock, antenna, decap, ECO and check scripts |
 | `scripts/` | own checks for what `signoff` does not measure, the hand-off views and their check, the routed netlist's bench |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1, 1.2 and 1.3, the locked targets and the pending list |
+| `signoff/` | sign-off configurations of releases 1.0 to 1.4, the locked targets and the pending list |
 | `doc/` | specification, interface, design review, integration notes (`doc/integration.rst`), pin table, cloned registers (`doc/clones.rst`) |
 | `runs/` | run table and run records |
 
 ## Open items
 
+- Release 1.4 is not signed off. Run `fix1`'s flow check after the ECO
+  rounds reads -0.020 ns of setup at the slow corner, on
+  `calibration/scaled_r[23]`, and -0.002 ns of hold. The ECO stage's
+  timing round estimated +0.071 ns before the reroute, and its three
+  limit rounds did not change the timing. No further ECO was run.
+- Release 1.4's time-of-flight step still locks a turn that the unwrap
+  alone would not keep at spacing ratios between 1.5 and 2, where one
+  pair is off by 3/(4 r) turn or more (48 of 4,032 disturbances in the
+  exact-arithmetic count, all at 4 and 7 m with 0.45 turn on the shorter
+  pair), and for larger errors than the specification's recovery
+  statement covers. Noise in the phases is not part of the statement,
+  and only `test_quarter_bound` holds the bound from below: a bound of
+  1/8 of the shorter spacing would pass the other tests.
+- Release 1.4's `vector_sequence` run catches release 1.2's fault only
+  with a first read 53 to 63 cycles before a strobe (8 sequences at the
+  nominal clock, 1 at a period of 8.0 ns), and words that repeat between
+  intervals (26 of 1,424, in slots 0 to 3) cannot show a mix. The `wrap`
+  case passes on release 1.2's RTL too.
 - Release 1.3's open items are listed in section Release 1.3: the SRAM
   clock target of no balancing buffer, as in release 1.2, the routed wire
   7.5% longer than release 1.2's with its cause not traced, and
@@ -609,7 +704,7 @@ compact-clock-check`, `make compact-abstract`, `make doc/compact.png`,
   avoids that by reusing every net whose cone release 1.0 already had.
 - Register cloning after placement cloned 4 registers into 7 copies, and
   three copies read worse at the end of the stage than their register did
-  before it, until setup repair at placement (doc/clones.rst).
+  before it, until setup repair at placement (release 1.0's list, doc/clones.rst at d55c41e).
 - The routed netlist ran with SDF delays in three cases (commit, tables,
   gaps) at each corner, the other cases without delays, and Icarus
   simulates no timing checks (runs/routed_bench.rst). The gaps case took
