@@ -900,3 +900,10 @@ release 1.0's routed database. Release 1.0's RTL and scripts stay as they
 are, so that make still rebuilds that database, and the RTL, model and
 testbench changes are patches in ``eco/`` that make applies to a copy. The
 README gives how each release is built.
+
+Release 1.4 changes the RTL for two faults that its tests show on release
+1.3: ``VECTORj`` words that changed before ``RESULTS``, and a consistency
+step that locked a turn after one disturbed interval on the shorter pair.
+Its RTL, model, testbench and cases are a patch in ``release14/`` on
+release 1.2's patched copy, and it is placed and routed anew on release
+1.3's outline.
