@@ -8,9 +8,8 @@ synth = "build/flow/results/ihp-sg13g2/corsica_bpm/release14/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/corsica_bpm/release14/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/corsica_bpm/release14/6_final.gds"
 
-# release 1.3 is release 1.2's netlist on a smaller outline; the chip keeps
-# release 1.0's pin edges and order, which releases 1.1 and 1.2 keep, and
-# takes a new outline and pin positions with release 1.3's abstract
+# release 1.4 keeps release 1.3's outline and pins; the chip keeps release
+# 1.0's pin edges and order, which releases 1.1 to 1.3 keep
 [frozen]
 start = "build/flow/results/ihp-sg13g2/corsica_bpm/base/6_final.odb"
 keep = ["pin_order"]
