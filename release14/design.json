@@ -62,7 +62,7 @@
       "+test=gaps",
       "+test=energy_edges +then=count_wrap",
       "+test=windows",
-      "+test=unwrap +then=extremes,recovery",
+      "+test=unwrap +then=extremes,recovery,bound",
       "+test=tables +then=spacing,rounding,table_guard",
       "+test=capture +then=wrap,vector_sequence",
       "+test=reset_core",

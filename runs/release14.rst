@@ -121,3 +121,47 @@ and hold figures where they were::
 
 The routed block has 3,689,569 um of wire. The layout picture is
 doc/release14.png (``make doc/release14.png``).
+
+Sign-off. ``make signoff-1.4`` on fix1's build, started at d75f203 (whose
+flow inputs are 41a8d5f's), confirmed the flow's figures in its ``slack``
+check::
+
+    fail setup/func/slow_1p08V_125C: -0.019822 ns (at least 0), calibration/product_ir_sum[11]$_DFF_PN0_/Q to calibration/scaled_r[23]$_DFF_PN0_/D; 1 of 15937 endpoints miss, by 0.01982 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.002319 ns (at least 0), averager/slice[12].channel_slice/snapshot[34]$_DFF_PN0_/Q to calibration/align_i[10]$_DFF_PN0_/SCD; 1 of 15672 endpoints miss, by 0.002319 ns in all
+
+The hold miss is the same in the shift mode. The ``clocks`` check failed
+too, in both modes::
+
+    fail slew/func/typ_1p20V_25C: 200.88 ps (at most 150), lookup/res_amp[38]$_DFF_PN0_/CLK; 4 of 7734 pins over
+
+Antenna, crossings, parasitics, electrical, exceptions, constrained and
+sdc passed. The five items are listed in ``signoff/pending``, and no ECO
+stage has been run on fix1's database. The clock slew miss, on the east
+output register's gated leaf, is new against release 1.3 and was not
+traced.
+
+Mutants
+-------
+
+The first CI dry run of release 1.4 (clean clone of d75f203) failed the
+mutant target, 25 of 30 caught (83.3%, at least 85%), with five survivors:
+the clock of one staging bank's gate inverted, ``lookup.slope`` and
+``rotation.phase_first`` without a reset (each loaded before it is read),
+a bit below the sign of a compare with zero in ``energy.sv`` (as in
+releases 1.0 to 1.3), and bit 5 of a carry term stuck at 0 in the higher
+candidate's bound test in ``flight.sv``. The last one changes the test
+only where the candidate's mismatch lies within 32 raw units of the
+quarter bound, which no case reached. The case ``bound`` sweeps the
+higher candidate through both sides of the bound one LSB of u12 an
+interval, at spacings of 3/256 and 5/256 m, where an LSB moves the
+mismatch by 5 raw units. A first version, with u12 alone swept one LSB an
+interval (41 result sets within 64 raw units of the bound), left the
+mutant alive, since it needs particular low bits of both products as well.
+Both pairs now step along the line of constant mismatch, 3 and 5 LSBs an
+interval, while the mismatch swings 40 raw units either side of each edge
+of the bound: 664 result sets fall within 64 raw units of it and 335
+energies change when no candidate is taken. ``make r14-function`` then
+caught 26 of 30 (86.7%, control 100%), with lines at 99.6% and branches at
+98.5% on the bench alone. The four survivors above remain; the inverted
+gate clock captures the same data half a cycle early, which a bench
+without delays cannot see, and the other three change no output.

@@ -100,7 +100,13 @@ route (run record *Release 1.4, two corrections of the function*).
   on release 1.2's RTL and pass on release 1.4's are the bench runs
   `vector_sequence` and `recovery` and the model tests
   `test_half_turn_fault`, `test_recovery` and `test_quarter_bound` with
-  their siblings. The cases `spacing` and `wrap` change with the rule.
+  their siblings. The cases `spacing` and `wrap` change with the rule,
+and the case `bound` sweeps the longer pair's higher candidate through
+both sides of the quarter bound, within 64 raw units of it in 664 result
+sets, for a mutant of the bound's sign test that the first draw left
+alive. Mutants: 26 of 30 caught (86.7%, control 100%); coverage 99.6% of
+lines and 98.5% of branches (`make r14-function` at the final commit's
+sources).
 - The sign-off configuration is `signoff/corsica_bpm_release14.toml`,
   release 1.3's with the new RTL. The clock plan expects 69 gates
   (`release14/clock.tcl`).
@@ -110,8 +116,19 @@ machine whose `build/` started empty) placed the design at +0.003 ns,
 routed it globally without overflow and reached GDS in 4 h 10 min at 12
 threads on a loaded machine. Its flow check after the ECO rounds reads
 -0.020 ns of setup on `calibration/scaled_r[23]` at the slow corner and
--0.002 ns of hold, with no antenna, slew or load miss. Release 1.4 is
-therefore not signed off, and its figures below are the flow's.
+-0.002 ns of hold, with no antenna, slew or load miss. `make
+signoff-1.4` on that build (started at d75f203, whose flow inputs are
+41a8d5f's) confirmed both in its `slack` check, which fails:
+
+    fail setup/func/slow_1p08V_125C: -0.019822 ns (at least 0), calibration/product_ir_sum[11]$_DFF_PN0_/Q to calibration/scaled_r[23]$_DFF_PN0_/D; 1 of 15937 endpoints miss, by 0.01982 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.002319 ns (at least 0), averager/slice[12].channel_slice/snapshot[34]$_DFF_PN0_/Q to calibration/align_i[10]$_DFF_PN0_/SCD; 1 of 15672 endpoints miss, by 0.002319 ns in all
+
+with the same hold miss in the shift mode. Its `clocks` check also fails
+on four clock pins of the east output register (200.88 ps of clock slew at
+the typical corner against at most 150 ps, at `lookup/res_amp[38]`), a
+miss that release 1.3 did not have and whose cause has not been traced.
+These five items stand in `signoff/pending`. Release 1.4 is therefore not signed off, and its
+figures below are the flow's.
 
 | figure | release 1.3, run cp2 | release 1.4, run fix1 |
 |---|---|---|
@@ -122,7 +139,7 @@ therefore not signed off, and its figures below are the flow's.
 | wire | 3,523,399 um | 3,689,569 um |
 | clock gates | 53 | 69 |
 | registers cloned | not listed: `make signoff-1.3` wrote no clone list | none of 99 candidates (build/release14/views/clones.rst) |
-| function tests | bench 16 of 16 | bench 16 of 16 runs with `vector_sequence` and `recovery`; model tests 72 passed |
+| function tests | bench 16 of 16; mutants 27 of 30 | bench 16 of 16 runs with `vector_sequence`, `recovery` and `bound`; model tests 72 passed; mutants 26 of 30 (86.7%), control 100% |
 
 ## Release 1.3
 
@@ -622,11 +639,18 @@ doc/clones.rst`.
 
 ## Open items
 
-- Release 1.4 is not signed off. Run `fix1`'s flow check after the ECO
-  rounds reads -0.020 ns of setup at the slow corner, on
-  `calibration/scaled_r[23]`, and -0.002 ns of hold. The ECO stage's
-  timing round estimated +0.071 ns before the reroute, and its three
-  limit rounds did not change the timing. No further ECO was run.
+- Release 1.4 is not signed off. Sign-off of run `fix1` reads -0.0198 ns
+  of setup at the slow corner on one endpoint (`calibration/scaled_r[23]`)
+  and -0.0023 ns of hold at the fast corner on one scan input
+  (`calibration/align_i[10]`), in both modes, as the flow's check did,
+  and 200.88 ps of clock slew against 150 ps at four clock pins of the
+  east output register (`lookup/res_amp[38]`) at the typical corner. The
+  ECO stage's timing round estimated +0.071 ns before the reroute, and its
+  three limit rounds did not change the timing. No further ECO was run, so
+  a scripted ECO stage on the routed database is the next step, then
+  sign-off, the SRAM clock check, the views check, the abstract
+  comparison and the release run, none of which has a result for release
+  1.4 yet.
 - Release 1.4's time-of-flight step still locks a turn that the unwrap
   alone would not keep at spacing ratios between 1.5 and 2, where one
   pair is off by 3/(4 r) turn or more (48 of 4,032 disturbances in the
