@@ -165,3 +165,14 @@ caught 26 of 30 (86.7%, control 100%), with lines at 99.6% and branches at
 98.5% on the bench alone. The four survivors above remain; the inverted
 gate clock captures the same data half a cycle early, which a bench
 without delays cannot see, and the other three change no output.
+
+Four-state check. The second CI dry run (a6a4fbb) failed the four-state
+simulation, because Icarus does not take a genvar declared in its
+generate loop (``for (genvar bank = 0; ...)``) as a constant::
+
+    build/release14/src/rtl/registers.sv:366: error: A reference to a net or variable (`bank') is not allowed in a constant expression.
+
+The genvar is now declared beside ``vector_slot``. Synthesis of the new
+text gives a netlist equal to fix1's but for its source attributes, and
+the bench passes 16 of 16 on it, so fix1's database stands for the
+committed RTL.
