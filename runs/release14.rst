@@ -136,7 +136,9 @@ too, in both modes::
 
 Antenna, crossings, parasitics, electrical, exceptions, constrained and
 sdc passed. The five items are listed in ``signoff/pending``, and no ECO
-stage has been run on fix1's database. The clock slew miss, on the east
+stage has been run on fix1's database. Its ``mutants`` check read the
+sources of d75f203, before the case ``bound``, and caught 25 of 30, as the
+first CI dry run did. The clock slew miss, on the east
 output register's gated leaf, is new against release 1.3 and was not
 traced.
 
@@ -176,3 +178,10 @@ The genvar is now declared beside ``vector_slot``. Synthesis of the new
 text gives a netlist equal to fix1's but for its source attributes, and
 the bench passes 16 of 16 on it, so fix1's database stands for the
 committed RTL.
+
+CI. The third dry run, in a clean clone of 25d4175 with an empty HOME,
+passed in 1,099 s beside the sign-off run. Its placement filled 55.7% of
+the core, and the floorplan check passed 39 of 39 items::
+
+    PASS utilization: 55.7% (cells 1024715 um2, macros 1002878 um2, core 3641147 um2)
+    make ci passed in 1099 s

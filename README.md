@@ -112,7 +112,9 @@ sources).
   (`release14/clock.tcl`).
 
 Run `fix1` (`make r14-finish` in the project folder at 41a8d5f, on a new
-machine whose `build/` started empty) placed the design at +0.003 ns,
+machine whose `build/` started empty; the genvar declaration moved at
+25d4175 for Icarus, and synthesis of that text gives fix1's netlist but for
+source attributes) placed the design at +0.003 ns,
 routed it globally without overflow and reached GDS in 4 h 10 min at 12
 threads on a loaded machine. Its flow check after the ECO rounds reads
 -0.020 ns of setup on `calibration/scaled_r[23]` at the slow corner and
@@ -135,6 +137,7 @@ figures below are the flow's.
 | setup, slow corner | +0.258 ns (sign-off) | -0.020 ns (flow check after the ECO rounds) |
 | hold | 0.038 ns fast corner (sign-off) | -0.002 ns (flow check) |
 | placement setup | +0.006 ns | +0.003 ns |
+| utilization at CI's placement | 53.1% | 55.7% |
 | global route | no overflow, 24.26% | no overflow, 25.52% |
 | wire | 3,523,399 um | 3,689,569 um |
 | clock gates | 53 | 69 |
@@ -493,9 +496,13 @@ signoff-1.3`, `make function`, `make eco-function`, `make lp-function`,
 not apply to release 1.4, whose `VECTOR` and time-of-flight registers
 differ by design; it was not run on release 1.4.
 
-A dry run of `.ci/run` for release 1.4 in a clean clone with an empty
-HOME is recorded in section Release 1.4. Earlier dry runs, which ran the
-checks of releases 1.0 to 1.3, took 1,039 to 2,005 s.
+A dry run of `.ci/run` in a clean clone of 25d4175 with an empty HOME
+passed in 1,099 s (18 min 20 s), beside release 1.4's sign-off run; its
+placement filled 55.7% of the core (floorplan check, 39 of 39 items).
+The two dry runs before it failed, at d75f203 on the mutants (25 of 30)
+and at a6a4fbb on the four-state simulation, as the run record gives.
+Earlier dry runs, which ran the checks of releases 1.0 to 1.3, took
+1,039 to 2,005 s.
 
 `make signoff` is `make signoff-1.4`. It builds release 1.0's flow to GDS
 (`make finish`) and its views, which the frozen check and the abstract
