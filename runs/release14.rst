@@ -134,8 +134,12 @@ too, in both modes::
 
     fail slew/func/typ_1p20V_25C: 200.88 ps (at most 150), lookup/res_amp[38]$_DFF_PN0_/CLK; 4 of 7734 pins over
 
-Antenna, crossings, parasitics, electrical, exceptions, constrained and
-sdc passed. The five items are listed in ``signoff/pending``, and no ECO
+Lock, design, size, structure, placement, antenna, crossings,
+parasitics, electrical, corners, frozen (release 1.0's pin order), equiv,
+power, grid, coverage, bench, exceptions, constrained, sdc, lvs, macros,
+ir, gatesim (24 of 24), routing and rtl passed. The power check's table of
+instances sums to 64.38 mW in the workload run at the typical corner
+(release 1.3: 63.72 mW), within the goal of at most 80.0 mW. The five items are listed in ``signoff/pending``, and no ECO
 stage has been run on fix1's database. Its ``mutants`` check read the
 sources of d75f203, before the case ``bound``, and caught 25 of 30, as the
 first CI dry run did. The clock slew miss, on the east

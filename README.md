@@ -129,7 +129,10 @@ with the same hold miss in the shift mode. Its `clocks` check also fails
 on four clock pins of the east output register (200.88 ps of clock slew at
 the typical corner against at most 150 ps, at `lookup/res_amp[38]`), a
 miss that release 1.3 did not have and whose cause has not been traced.
-These five items stand in `signoff/pending`. Release 1.4 is therefore not signed off, and its
+These five items stand in `signoff/pending`. Its other checks that had
+ended at the stop passed, among them frozen (release 1.0's pin order),
+equiv, lvs, ir, gatesim (24 of 24), routing and power (64.38 mW summed
+over the power check's instances, goal at most 80.0 mW). Release 1.4 is therefore not signed off, and its
 figures below are the flow's.
 
 | figure | release 1.3, run cp2 | release 1.4, run fix1 |
