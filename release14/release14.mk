@@ -9,10 +9,12 @@ r14_reports = $(LP_WORK)/reports/ihp-sg13g2/corsica_bpm/release14
 r14_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/release14/config.mk \
 	WORK_HOME=$(LP_WORK) LOWPOWER_SOURCE=$(R14_SOURCE)
 r14_signoff = signoff run signoff/corsica_bpm_release14.toml
+# the delivered layout: the flow's routed database after release14/eco.tcl
+r14_final = $(LP_WORK)/results/ihp-sg13g2/corsica_bpm/release14_eco
 
 .PHONY: r14-source r14-check-cases r14-model-test r14-bench r14-function r14-synth r14-place r14-cts \
 	r14-route r14-finish r14-place-ci r14-early r14-check-floorplan r14-check-placed r14-four-state \
-	r14-clock-check r14-abstract r14-clones signoff-1.4
+	r14-eco r14-clock-check r14-abstract r14-clones signoff-1.4
 
 # Files whose content is unchanged keep their dates, so that the flow's
 # stages are not made again for nothing.
@@ -58,6 +60,21 @@ r14-route: r14-source
 r14-finish: r14-source
 	$(r14_orfs) finish
 
+# the ECO on the flow's routed database (release14/eco.tcl), a flow variant
+# of its own, then the flow's final report and GDS
+r14-eco: r14-finish
+	$(MAKE) --no-print-directory $(r14_final)/6_final.gds
+
+$(r14_final)/6_1_fill.odb: $(r14_results)/6_final.odb $(r14_results)/6_final.sdc release14/eco.tcl \
+		eco/check.tcl flow/eco.tcl flow/clone_registers.tcl
+	rm -f $@
+	$(r14_orfs) FLOW_VARIANT=release14_eco run RUN_SCRIPT=release14/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+		ECO_START=$(r14_results)/6_final.odb ECO_START_SDC=$(r14_results)/6_final.sdc
+	test -s $@
+
+$(r14_final)/6_final.gds: $(r14_final)/6_1_fill.odb
+	$(r14_orfs) FLOW_VARIANT=release14_eco do-6_final.sdc do-6_report do-gds
+
 # CI's placement, a variant of its own without the setup repair
 R14_PLACED ?= $(LP_WORK)/results/ihp-sg13g2/corsica_bpm/release14_ci
 r14-place-ci: r14-source
@@ -76,8 +93,8 @@ r14-four-state: r14-source
 	DESIGN_JSON=release14/design.json CHECKS_DIR=build/release14/checks scripts/four_state.sh
 
 # release 1.2's SRAM clock check on release 1.4's database
-R14_CLOCK_ODB ?= $(r14_results)/6_final.odb
-R14_CLOCK_SPEF ?= $(r14_results)/6_final.spef
+R14_CLOCK_ODB ?= $(r14_final)/6_final.odb
+R14_CLOCK_SPEF ?= $(r14_final)/6_final.spef
 r14-clock-check:
 	ODB=$(R14_CLOCK_ODB) SPEF=$(R14_CLOCK_SPEF) openroad -no_init -no_splash -exit -threads 4 lowpower/clock_check.tcl
 
@@ -97,16 +114,16 @@ r14-clones:
 # abstract comparison and the clone list. The frozen check reads release
 # 1.0's routed database and the abstract comparison release 1.0's views, which
 # finish and views make first.
-signoff-1.4: finish r14-source r14-finish
+signoff-1.4: finish r14-source r14-eco
 	mkdir -p build/release14; status=0; $(MAKE) views || status=1; \
-	$(MAKE) views VIEWS_RESULTS=$(r14_results) VIEWS_DIR=$(r14_views) || status=1; \
-	DESIGN_JSON=release14/design.json ROUTED_NETLIST_DIR=$(r14_results) ROUTED_SPEF_DIR=$(r14_views) \
+	$(MAKE) views VIEWS_RESULTS=$(r14_final) VIEWS_DIR=$(r14_views) || status=1; \
+	DESIGN_JSON=release14/design.json ROUTED_NETLIST_DIR=$(r14_final) ROUTED_SPEF_DIR=$(r14_views) \
 		ROUTED_BENCH_DIR=build/release14/routed_bench ROUTED_BENCH_JOBS=$(ROUTED_JOBS) \
 		scripts/routed_bench.sh > build/release14/routed_bench.log 2>&1 & bench=$$!; \
 	$(r14_signoff) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/corsica_bpm_release14 || status=1; \
 	wait $$bench || status=1; \
 	tail -n 30 build/release14/routed_bench.log; \
-	DESIGN_JSON=release14/design.json CHECKS_DIR=build/release14/checks scripts/own_checks.sh $(r14_results) || status=1; \
+	DESIGN_JSON=release14/design.json CHECKS_DIR=build/release14/checks scripts/own_checks.sh $(r14_final) || status=1; \
 	$(MAKE) r14-clock-check || status=1; \
 	$(MAKE) check-views VIEWS_DIR=$(r14_views) || status=1; \
 	$(MAKE) r14-abstract || status=1; \
@@ -114,7 +131,7 @@ signoff-1.4: finish r14-source r14-finish
 	exit $$status
 
 # release 1.4's routed layout
-doc/release14.png: $(r14_results)/6_final.odb lowpower/image.tcl
+doc/release14.png: $(r14_final)/6_final.odb lowpower/image.tcl
 	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit lowpower/image.tcl
 
 doc/release14_small.png: doc/release14.png

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/corsica_bpm/release14/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/corsica_bpm/release14/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/corsica_bpm/release14/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/corsica_bpm/release14_eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/corsica_bpm/release14_eco/6_final.gds"
 
 # release 1.4 keeps release 1.3's outline and pins; the chip keeps release
 # 1.0's pin edges and order, which releases 1.1 to 1.3 keep
