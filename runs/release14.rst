@@ -146,6 +146,51 @@ first CI dry run did. The clock slew miss, on the east
 output register's gated leaf, is new against release 1.3 and was not
 traced.
 
+Run fix2, the ECO stage
+-----------------------
+
+Run fix2 is ``make r14-eco`` on fix1's routed database, at c8103b1: the
+stage ``release14/eco.tcl``, a flow variant of its own (release14_eco), then
+the flow's final report and GDS. Its first check, of fix1's database as
+routed, read the misses that sign-off had read::
+
+    [INFO FLW-1955] 5_9_eco_start: setup -0.020 ns, hold -0.002 ns, 0 antenna violations, 0 slew, 0 load, 3 fanout
+
+The three fanout items count antenna diodes as loads; each net has eight
+loads or fewer besides them, as sign-off counts. Six register clock pins
+of the east output register read more than 0.185 ns of slew at the slow
+corner, the bound that stands for sign-off's 150 ps at the typical corner
+(fix1's pins read 0.74 times their slow-corner slew there). They hang on
+two leaf nets of ``lookup/result_clk`` whose buffers sit 200 to 550 um
+from them: the tree builder had put the leaf of ``res_energy[0]`` and
+``res_energy[10]`` (x = 2,330 to 2,346 um) at x = 1,797 um, with
+``res_amp[20]`` and ``res_amp[38]`` on the same net at x = 1,950 um. The
+round made these edits, on the parasitics extracted from fix1's routed
+design:
+
+- two delay cells (``sg13g2_dlygate4sd1_1``), ahead of
+  ``calibration/align_i[10]``'s scan input and ``calibration/align_i[14]``'s
+  data input, the pins within 0.04 ns of hold, both with over 1 ns of
+  setup slack;
+- one cell sized up by setup repair with sizing only, ``calibration/_10076_``
+  (``sg13g2_nand2_1`` to ``_2``, 118 fF of wire on fix1's worst path),
+  which took the repair's estimate from -0.020 to +0.212 ns;
+- four clock buffers (``sg13g2_buf_8``), one at the centre of each group of
+  the six clock pins, driven by the leaf that drove them.
+
+The legalizer moved only these cells, 48 nets were routed again, detailed
+routing ended with no violation, and the round's check read::
+
+    [INFO FLW-1955] 5_9_eco_round1: setup 0.198 ns, hold 0.045 ns, 0 antenna violations, 0 slew, 0 load, 3 fanout
+
+The stage took 1,815 s and ``make`` 38 min to GDS at 12 threads. A first
+attempt of the same script had gone on to a second round after this
+check, since the timer's three fanout items kept it from reading clean;
+it was stopped, fanout items now count only where a net has more than
+eight loads besides antenna diodes, and the run above repeated round 1
+to the same figures. The routed block has 3,689,251 um of wire (fix1:
+3,689,569 um). The layout picture is doc/release14.png.
+
 Mutants
 -------
 

@@ -67,3 +67,20 @@ corsica_bpm-low_power,setup_slack_ns,0.224796
 corsica_bpm-low_power,synth_cells,56373
 corsica_bpm-low_power,timed_endpoints,39627
 corsica_bpm-low_power,wire_length_um,3.27726e+06
+corsica_bpm-release14,bench_latency_cycles,48
+corsica_bpm-release14,bench_result_interval_cycles,16
+corsica_bpm-release14,cell_area_um2,1.12496e+06
+corsica_bpm-release14,core_area_um2,3.64115e+06
+corsica_bpm-release14,die_area_um2,3.89105e+06
+corsica_bpm-release14,die_aspect,2
+corsica_bpm-release14,excepted_endpoints,1296
+corsica_bpm-release14,exceptions,14
+corsica_bpm-release14,hold_slack_ns,0.0448
+corsica_bpm-release14,latency_spread_cycles,0
+corsica_bpm-release14,max_delays_ns,23.51
+corsica_bpm-release14,period_ns,8.51
+corsica_bpm-release14,power_mw,64.3778
+corsica_bpm-release14,setup_slack_ns,0.197989
+corsica_bpm-release14,synth_cells,59536
+corsica_bpm-release14,timed_endpoints,46186
+corsica_bpm-release14,wire_length_um,3.68925e+06
