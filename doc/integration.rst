@@ -538,7 +538,8 @@ release 1.3. The chip's floorplan does not change. Its timing uses release
 
 The views come with a list of cloned registers (clones.rst beside them),
 written from the run's clone table and the sign-off timing, which maps
-every copy in the netlist to its register. Run fix1 cloned no register,
+every copy in the netlist to its register. Run fix1 cloned no register
+(and run fix2's ECO stage clones none),
 so the netlist's registers keep their RTL names.
 
 Software sees two changes. All 16 ``VECTORj`` words change together with
@@ -546,6 +547,9 @@ Software sees two changes. All 16 ``VECTORj`` words change together with
 true time of flight after one disturbed interval within the bounds that
 the specification gives.
 
-Release 1.4 is not signed off: run fix1's flow check after its ECO rounds
-reads -0.020 ns of setup at the slow corner and -0.002 ns of hold, and
-the figures of release 1.3 above do not apply to it.
+Release 1.4's layout is run fix1's place and route with run fix2's ECO
+stage, which added two delay cells and four clock buffers and sized one
+gate; its signed-off figures are +0.198 ns of setup at the slow corner and
+0.045 ns of hold at the fast corner, and its SRAM clock pins keep 7 to 11
+balancing buffers, as release 1.3's do. The views in build/release14/views
+are fix2's.

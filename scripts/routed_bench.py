@@ -193,8 +193,13 @@ KNOWN = [
     re.compile(r"bus: .*"),
     re.compile(r"FIGURE result_interval_cycles \d+"),
     re.compile(r"\S+:\d+: \$finish called at \d+ \(\d+[munpf]?s\)"),
+    # the bench clears its case information array (8 words up to release
+    # 1.3, 16 from release 1.4) before it reads a shorter file
     re.compile(r"WARNING: \S+:\d+: \$readmemh\(\S+\.info\.hex\): Not enough words in the file for the requested "
-               r"range \[0:7\]\."),
+               r"range \[0:(7|15)\]\."),
+    # the summary lines of release 1.4's VECTOR sequence case
+    re.compile(r"order \S+ at all \d+ offsets by result set \d+ of \d+, orders \S+ to \S+ at \d+ of them after that"),
+    re.compile(r"first RESULTS read of a sequence: the old count up to offset -?\d+, the new count from offset -?\d+"),
     re.compile(r"- S i m u l a t i o n   R e p o r t: .*"),
     re.compile(r"- Verilator: .*"),
     re.compile(r"- \S+:\d+: Verilog \$finish"),
