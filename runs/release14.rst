@@ -191,6 +191,76 @@ eight loads besides antenna diodes, and the run above repeated round 1
 to the same figures. The routed block has 3,689,251 um of wire (fix1:
 3,689,569 um). The layout picture is doc/release14.png.
 
+Sign-off of fix2. It was started at c8103b1 by ``make -n signoff-1.4
+SIGNOFF_ARGS=--record``, meant as a dry run. Make runs a line that calls
+``$(MAKE)`` even then, and the target's recipe is one such line, so its
+``signoff`` run, routed netlist's bench and own checks ran for real, while
+its sub-makes (the copy of the sources, the views, the SRAM clock check,
+the views check, the abstract comparison and the clone list) only
+printed. The ``signoff`` run therefore read build/release14/src as fix1's
+sign-off had left it, with the genvar still declared in its loop (the
+text before 25d4175, which synthesizes to the same netlist); the release
+run below reads the committed sources. ``signoff`` ran on fix2's database
+and GDS (1 h 24 min at 10 jobs, DRC 5,047 s of it). Every check passed; ``slack`` and ``clocks`` failed only
+on fix1's five pending rows, under which nothing failed any more::
+
+    fail pending/setup/func/slow_1p08V_125C nothing fails under the pending row corsica_bpm-release14:slack:setup/func/slow_1p08V_125C: remove the row
+
+The rows are removed. Its figures: setup +0.198 ns at the slow corner,
++3.32 ns typical and +3.82 ns fast; hold 0.045 ns fast, 0.100 ns typical
+and 0.188 ns slow, the same in the shift mode; clock pin slew at most
+96.4 ps at the typical corner (fix1: 200.88 ps); port skew 0.566 ns; IR
+drop 0.067% (0.80 mV); 64.38 mW in the workload run (clock network 13.83
+mW); no DRC, antenna or router violation; mutants 26 of 30 (86.7%),
+control 100%; gate-level bench 24 of 24. The figures are recorded in
+runs/signoff.csv.
+
+The other steps ran by hand on the same build, after ``make r14-source``
+at 6f7e8fd (the bench message fix below):
+
+- the views (``make views`` into build/release14/views) and their check,
+  which passed;
+- the abstract comparison with release 1.0's, which passed (418 pins,
+  moved along their edges as in release 1.3);
+- the clone list, doc/clones.rst;
+- the routed netlist's bench. Icarus first stopped on the bench itself,
+  ``Data types bool and string of ternary do not match`` at the message
+  of ``vector_sequence``; the message is now two assignments (6f7e8fd),
+  and the Verilator bench passed 16 of 16 on it. The next run simulated
+  all 18 runs to their end with 48 cycles of latency, but its log parser
+  failed 7 of them on lines it did not know: Icarus's note that the
+  bench's case array, 16 words since release 1.4, is longer than a case
+  file, and two summary lines of ``vector_sequence``. With those lines
+  known, the summary of the same logs reads 18 of 18;
+- the own checks: scan shift through all eight chains (1,090 flops in
+  seven, 104 on hclk), four-state, no TopMetal2 shape and the clock slew
+  check (not applicable) passed. The netlist latency check first failed
+  with no simulation binary to run (``timeout: failed to run command
+  .../obj/simulation``), while the bench build log ended with the link;
+  run again alone it passed, 48 cycles. The cause of the first failure
+  was not traced. The physical check fails on utilization, 58.44% routed
+  against the planned 53% within 3 points, a listed miss
+  (``release14-physical/utilization``): release 1.3's outline, at its
+  die-area goal, now holds 1,024 more flip-flops;
+- release 1.2's SRAM clock check, which fails as on releases 1.2 and 1.3:
+  7 to 11 balancing buffers before each of the 14 SRAM clock pins, each
+  clocked 0.81 to 1.21 ns before its read registers (row
+  ``release14-clock-check``).
+
+Release run. ``signoff run signoff/corsica_bpm_release14.toml --release
+--out build/signoff/release_release14 -j 10`` on the same build at
+d73f85e, after ``make r14-source``, gave SIGNOFF PASS in 37 min 37 s::
+
+    SIGNOFF PASS corsica_bpm-release14: 31 passed; not applicable: rebuilt, levels, faults
+
+with ``record`` 19 of 19 against the figures just recorded. It ran the
+kit's main DRC deck without its extra rules, which it leaves out above
+10,000 cells, and counted coverage on the locked bench alone: lines
+99.6%, branches 98.5%; mutants 26 of 30 (86.7%), control 100%.
+
+CI. A dry run of ``.ci/run`` in a clean clone of c82413e with an empty HOME
+passed in 905 s beside the release run, with placement at 55.7%.
+
 Mutants
 -------
 

@@ -91,6 +91,7 @@ fix1      same                        eco        -0.020    -0.020     -0.002    
 fix1      same, sign-off d75f203      final      -0.020    -0.020     -0.002    0         n/a    n/a
 fix2      ECO on fix1, c8103b1        eco        +0.198    n/a        0.045     0         0      n/a
 fix2      same, sign-off c8103b1      final      +0.198    0.0        0.045     0         0      58.4%
+fix2      release run d73f85e         final      +0.198    0.0        0.045     0         0      58.4%
 ========  ==========================  =========  ========  =========  ========  ========  =====  ==============
 
 Records: ``synth1.rst`` (cells by unit), ``place1.rst``, ``place2.rst`` (synthesis mapping, clock tree and global route), ``place3.rst`` (with place4 and the calibration split that was tried), ``place5.rst`` (place5 and place6, and setup repair at placement), ``full1.rst`` (the first pass to GDS and its sign-off), ``full2.rst`` (the extended ECO stage, which failed), ``closure2.rst`` (exp_cts, the ECO parasitics trials, exp_eco, clean1, exp_c2 and exp_c3), ``clean2.rst`` (make signoff from a clean clone), ``place7.rst`` (place7 and place8, the rotation unit in eight stages), ``final.rst`` (final1, stopped after routing, final2, final3, whose sign-off failed one SRAM load, final4, and final5, the release run from a clean clone), ``eco.rst`` (final6, release 1.1 as an ECO on release 1.0, whose sign-off failed one electrical item; bench6b, the routed netlist's bench of final6 with the result outputs sampled later; final7, release 1.1 signed off from a clean clone), ``lowpower.rst`` (release 1.2: release 1.1's power, the tree trials cts1 and cts2, lp2, the first place and route of release 1.2, stopped, lp4, its development run, lp5, the run that signed release 1.2 off, and three1, the three releases signed off from one empty build), ``compact.rst`` (release 1.3: the plan and its review, cp1, the development run to global route, stopped at an overflow, cp2, the run that signed release 1.3 off, its release run, and release 1.2 against release 1.3), ``release14.rst`` (release 1.4: the two faults, their corrections and tests, the recovery count, fix1, its place and route, and fix2, the ECO stage on fix1's routed database and its sign-off).

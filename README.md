@@ -15,8 +15,8 @@ hard macro in IHP SG13G2 with six two-port and two single-port SRAMs.
 
 ![routed layout of release 1.4](doc/release14_small.png)
 
-The picture is release 1.4's routed block from run `fix1` at 41a8d5f
-(`make doc/release14.png`, full size in doc/release14.png).
+The picture is release 1.4's routed block after run `fix2`'s ECO stage
+at c8103b1 (`make doc/release14.png`, full size in doc/release14.png).
 
 ## Targets and measured results
 
@@ -52,9 +52,10 @@ run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
 ## Releases
 
 - **Release 1.4** (two corrections of the function and the clone list)
-  is run `fix1` at 41a8d5f, with its tests at d75f203. It is not signed
-  off: its flow ended 0.020 ns short of setup and 0.002 ns short of hold
-  in the flow's own check (section Release 1.4).
+  is run `fix1`'s place and route at 41a8d5f with run `fix2`'s ECO stage
+  at c8103b1 (`make r14-eco`), signed off at c8103b1 and recorded at
+  d73f85e (section Release 1.4). Release 1.2's SRAM clock check fails on
+  it, as on releases 1.2 and 1.3, and is listed.
 - **Release 1.3** (smaller outline) is run `cp2` at a8e7c75, with its
   figures recorded at a043566. Its sign-off gave SIGNOFF PASS with 29
   checks passed and its release run SIGNOFF PASS with 30; release 1.2's
@@ -76,7 +77,9 @@ run `final7` (ECO at bd8d355, sign-off at cac0ebd), release 1.2's from run
 Release 1.4 corrects two faults of release 1.3's function and hands over
 a list of cloned registers with its views. It is release 1.3's outline,
 floorplan, pin and grid scripts with corrected RTL, as a new place and
-route (run record *Release 1.4, two corrections of the function*).
+route (run `fix1`) with a scripted ECO stage on its routed database (run
+`fix2`), signed off (run record *Release 1.4, two corrections of the
+function*).
 
 - `VECTORj` words now change together with `RESULTS`, `ENERGY` and `TAU`,
   one cycle after `res_valid`, so equal `RESULTS` reads around a sequence
@@ -114,38 +117,67 @@ sources).
 Run `fix1` (`make r14-finish` in the project folder at 41a8d5f, on a new
 machine whose `build/` started empty; the genvar declaration moved at
 25d4175 for Icarus, and synthesis of that text gives fix1's netlist but for
-source attributes) placed the design at +0.003 ns,
-routed it globally without overflow and reached GDS in 4 h 10 min at 12
-threads on a loaded machine. Its flow check after the ECO rounds reads
--0.020 ns of setup on `calibration/scaled_r[23]` at the slow corner and
--0.002 ns of hold, with no antenna, slew or load miss. `make
-signoff-1.4` on that build (started at d75f203, whose flow inputs are
-41a8d5f's) confirmed both in its `slack` check, which fails:
+source attributes) placed the design at +0.003 ns, routed it globally
+without overflow and reached GDS in 4 h 10 min at 12 threads on a loaded
+machine. Its flow check after the ECO rounds read -0.020 ns of setup on
+`calibration/scaled_r[23]` at the slow corner and -0.002 ns of hold, and
+sign-off of its database confirmed both and found 200.88 ps of clock slew
+at the typical corner (limit 150 ps) on four clock pins of the east output
+register, whose leaf buffer reached them over some 900 um of wire.
 
-    fail setup/func/slow_1p08V_125C: -0.019822 ns (at least 0), calibration/product_ir_sum[11]$_DFF_PN0_/Q to calibration/scaled_r[23]$_DFF_PN0_/D; 1 of 15937 endpoints miss, by 0.01982 ns in all
-    fail hold/func/fast_1p32V_m40C: -0.002319 ns (at least 0), averager/slice[12].channel_slice/snapshot[34]$_DFF_PN0_/Q to calibration/align_i[10]$_DFF_PN0_/SCD; 1 of 15672 endpoints miss, by 0.002319 ns in all
+Run `fix2` (`make r14-eco` at c8103b1) is a scripted ECO stage on fix1's
+routed database, `release14/eco.tcl`, a flow variant of its own
+(release14_eco) that ends in the flow's final report and GDS. It times
+the routed design with parasitics extracted at sign-off's corner model,
+puts a delay cell ahead of each pin within 0.04 ns of hold, sizes setup
+paths to a margin of 0.20 ns, and gives each group of a slow clock leaf's
+sinks that lies far from the leaf's driver a buffer of its own. One round
+added two delay cells (`calibration/align_i[10]`'s scan input and
+`align_i[14]`'s data input), sized one gate up on fix1's worst path and
+added four clock buffers on two leaves of `lookup/result_clk`; 48 nets
+were routed again, and the stage's check read +0.198 ns of setup and 0.045
+ns of hold. It took 38 minutes to GDS at 12 threads.
 
-with the same hold miss in the shift mode. Its `clocks` check also fails
-on four clock pins of the east output register (200.88 ps of clock slew at
-the typical corner against at most 150 ps, at `lookup/res_amp[38]`), a
-miss that release 1.3 did not have and whose cause has not been traced.
-These five items stand in `signoff/pending`. Its other checks that had
-ended at the stop passed, among them frozen (release 1.0's pin order),
-equiv, lvs, ir, gatesim (24 of 24), routing and power (64.38 mW summed
-over the power check's instances, goal at most 80.0 mW). Release 1.4 is therefore not signed off, and its
-figures below are the flow's.
+`signoff` on fix2's build at c8103b1 (`--record`, started through `make
+signoff-1.4`) passed every check of `signoff/corsica_bpm_release14.toml`;
+its only failures were fix1's five pending rows, under which nothing
+failed any more, and which are removed. The target's other steps ran by
+hand on the same build, as the run record gives: the views check, the
+abstract comparison with release 1.0's and the clone list passed; the
+routed netlist's bench passed 18 of 18 runs once its log parser knew
+release 1.4's new bench lines (the bench message that Icarus refused was
+rewritten at 6f7e8fd); the own checks passed but for the physical
+check's utilization, a listed miss; release 1.2's SRAM clock check fails
+as on releases 1.2 and 1.3, listed. The release run,
+`signoff run signoff/corsica_bpm_release14.toml --release` on the same
+build at d73f85e, which adds the recorded figures, gave SIGNOFF PASS (31
+passed, `record` 19 of 19 against the figures just recorded) in 38
+minutes at 10 jobs. Like release 1.3's, it ran the kit's main DRC deck
+without its extra rules, which it leaves out above 10,000 cells (the
+sign-off run had passed them), and counted branch coverage on the locked
+bench alone (98.5%).
 
-| figure | release 1.3, run cp2 | release 1.4, run fix1 |
+| figure | release 1.3, run cp2 | release 1.4, run fix2 (sign-off) |
 |---|---|---|
-| setup, slow corner | +0.258 ns (sign-off) | -0.020 ns (flow check after the ECO rounds) |
-| hold | 0.038 ns fast corner (sign-off) | -0.002 ns (flow check) |
-| placement setup | +0.006 ns | +0.003 ns |
-| utilization at CI's placement | 53.1% | 55.7% |
-| global route | no overflow, 24.26% | no overflow, 25.52% |
-| wire | 3,523,399 um | 3,689,569 um |
+| setup, slow corner | +0.258 ns | +0.198 ns (fix1: -0.020 ns) |
+| setup, typical and fast | +3.32 ns, +4.32 ns | +3.32 ns, +3.82 ns |
+| hold | 0.038 ns fast, 0.098 ns typical, 0.166 ns slow | 0.045 ns fast, 0.100 ns typical, 0.188 ns slow, func and shift (fix1: -0.002 ns) |
+| clock pin slew, typical | within 150 ps | 96 ps at most (fix1: 200.88 ps) |
+| placement setup | +0.006 ns | +0.003 ns (fix1) |
+| utilization | 53.1% at CI's placement, 55.51% routed | 55.7% at CI's placement; 58.44% routed, outside the planned 53% within 3 points (own check `physical`, listed miss) |
+| global route | no overflow, 24.26% | no overflow, 25.52% (fix1) |
+| wire | 3,523,399 um | 3,689,251 um |
+| static IR drop | 0.046% (0.55 mV) | 0.067% (0.80 mV) |
+| power, workload run | 63.72 mW | 64.38 mW (clock network 13.83 mW), goal at most 80.0 mW |
+| DRC, antennas, routing | 0 violations | 0 violations |
 | clock gates | 53 | 69 |
-| registers cloned | not listed: `make signoff-1.3` wrote no clone list | none of 99 candidates (build/release14/views/clones.rst) |
-| function tests | bench 16 of 16; mutants 27 of 30 | bench 16 of 16 runs with `vector_sequence`, `recovery` and `bound`; model tests 72 passed; mutants 26 of 30 (86.7%), control 100% |
+| registers cloned | not listed: `make signoff-1.3` wrote no clone list | none of 99 candidates (doc/clones.rst) |
+| synthesized cells | 56,373 | 59,536 (56,135 logic cells), 7,734 registers |
+| function tests | bench 16 of 16; mutants 27 of 30 | bench 16 of 16 runs with `vector_sequence`, `recovery` and `bound`; model tests 72 passed; mutants 26 of 30 (86.7%), control 100%; lines 99.6%, branches 98.5% on the locked bench (99.0% with the extra bench) |
+| gate-level bench | 24 of 24 | 24 of 24 |
+| routed netlist's bench | 18 of 18 runs | 18 of 18 runs (three cases with slow and fast SDF delays), after the log parser learned release 1.4's new bench lines |
+| own checks | passed | scan shift (8 chains: 1,090 flops in seven, 104 on hclk), four-state, netlist latency 48 cycles (failed once with no simulation binary, cause not traced; passed run again), no TopMetal2 shape; physical fails on utilization (listed) |
+| SRAM clock check | fails, listed | fails, listed (`release14-clock-check`): 7 to 11 balancing buffers before each of the 14 SRAM clock pins, each clocked 0.81 to 1.21 ns before its read registers |
 
 ## Release 1.3
 
@@ -499,18 +531,21 @@ signoff-1.3`, `make function`, `make eco-function`, `make lp-function`,
 not apply to release 1.4, whose `VECTOR` and time-of-flight registers
 differ by design; it was not run on release 1.4.
 
-A dry run of `.ci/run` in a clean clone of 25d4175 with an empty HOME
-passed in 1,099 s (18 min 20 s), beside release 1.4's sign-off run; its
+A dry run of `.ci/run` in a clean clone of c82413e with an empty HOME
+passed in 905 s (15 min 5 s), beside release 1.4's release run; its
 placement filled 55.7% of the core (floorplan check, 39 of 39 items).
-The two dry runs before it failed, at d75f203 on the mutants (25 of 30)
-and at a6a4fbb on the four-state simulation, as the run record gives.
+The dry run at 25d4175 had passed in 1,099 s; the two before it failed,
+at d75f203 on the mutants (25 of 30) and at a6a4fbb on the four-state
+simulation, as the run record gives.
 Earlier dry runs, which ran the checks of releases 1.0 to 1.3, took
 1,039 to 2,005 s.
 
 `make signoff` is `make signoff-1.4`. It builds release 1.0's flow to GDS
 (`make finish`) and its views, which the frozen check and the abstract
-comparison read, runs release 1.4's flow to GDS (`make r14-finish`), writes
-its views into build/release14/views, and runs `signoff` on
+comparison read, runs release 1.4's flow to GDS (`make r14-finish`) and
+its ECO stage (`make r14-eco`, `release14/eco.tcl`, which reuses the
+procedures of the flow's ECO stage and release 1.1's routed check
+`eco/check.tcl`), writes its views into build/release14/views, and runs `signoff` on
 `signoff/corsica_bpm_release14.toml` (`SIGNOFF_JOBS`, default 10) beside
 the routed netlist's bench (`ROUTED_JOBS`, default 5), then the own
 checks, release 1.2's SRAM clock check on release 1.4 (`make
@@ -518,7 +553,8 @@ r14-clock-check`), the views check, the abstract comparison with release
 1.0's (`make r14-abstract`) and the clone list (`make r14-clones`). In run
 `fix1`, release 1.0's flow took 3 h 46 min at 8 threads beside release 1.4's
 flow (4 h 10 min at 12 threads, with bench and model runs on the
-machine).
+machine); run `fix2`'s ECO stage took 38 minutes to GDS, and the sign-off
+run 1 h 24 min at 10 jobs, most of it in DRC.
 
 The notes below give the earlier releases' targets as they were measured.
 
@@ -649,18 +685,24 @@ doc/clones.rst`.
 
 ## Open items
 
-- Release 1.4 is not signed off. Sign-off of run `fix1` reads -0.0198 ns
-  of setup at the slow corner on one endpoint (`calibration/scaled_r[23]`)
-  and -0.0023 ns of hold at the fast corner on one scan input
-  (`calibration/align_i[10]`), in both modes, as the flow's check did,
-  and 200.88 ps of clock slew against 150 ps at four clock pins of the
-  east output register (`lookup/res_amp[38]`) at the typical corner. The
-  ECO stage's timing round estimated +0.071 ns before the reroute, and its
-  three limit rounds did not change the timing. No further ECO was run, so
-  a scripted ECO stage on the routed database is the next step, then
-  sign-off, the SRAM clock check, the views check, the abstract
-  comparison and the release run, none of which has a result for release
-  1.4 yet.
+- Release 1.4's SRAM clock pins keep 7 to 11 of the tree builder's
+  balancing buffers in front of them, against the specification's target
+  of none, as releases 1.2 and 1.3 do (pending row
+  `release14-clock-check`); each is clocked 0.81 to 1.21 ns before its
+  read registers, within the schedule's bound.
+- Release 1.4's routed utilization is 58.44%, above the planned 53%
+  within 3 points (own check `physical`, pending row
+  `release14-physical/utilization`): the 1,024 staging flip-flops of the
+  `VECTOR` rule sit on release 1.3's outline, which is at its die-area
+  goal.
+- The netlist latency check failed once on release 1.4 with no
+  simulation binary to run although its build log ended with the link;
+  run again alone it passed. The cause was not traced.
+- Release 1.4's layout is fix1's place and route with fix2's ECO stage,
+  and the two runs were made at two commits (41a8d5f and c8103b1) on one
+  build. `make signoff` from an empty `build/` runs both in turn, but has
+  not been run so for release 1.4: it would take about 5 hours with
+  release 1.0's flow beside it.
 - Release 1.4's time-of-flight step still locks a turn that the unwrap
   alone would not keep at spacing ratios between 1.5 and 2, where one
   pair is off by 3/(4 r) turn or more (48 of 4,032 disturbances in the
