@@ -660,7 +660,7 @@ compact-clock-check`, `make compact-abstract`, `make doc/compact.png`,
 release 1.4 `make r14-source`, `make r14-check-cases`, `make
 r14-model-test`, `make r14-bench`, `make r14-function`, `make r14-synth`,
 `make r14-place`, `make r14-cts`, `make r14-route`, `make r14-finish`,
-`make r14-place-ci`, `make r14-early`, `make r14-check-floorplan`, `make
+`make r14-eco`, `make r14-place-ci`, `make r14-early`, `make r14-check-floorplan`, `make
 r14-check-placed`, `make r14-four-state`, `make r14-clock-check`, `make
 r14-abstract`, `make r14-clones`, `make doc/release14.png`, `make
 doc/release14_small.png`, `make doc/pins_release14.rst` and `make
