@@ -76,91 +76,12 @@ set clock_slew_bound 0.185
 # sinks of a clock leaf closer than this to each other share a buffer
 set group_reach [expr {80 * $dbu}]
 
-# the routed check of a database in RESULTS_DIR, in a session of its own
-proc routed_check {odb} {
-    set ::env(ECO_ODB) $odb
-    exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) eco/check.tcl >@ stdout 2>@ stderr
-    set summary [open $::env(RESULTS_DIR)/[file rootname $odb].timing]
-    set figures [read $summary]
-    close $summary
-    if {[llength $figures] != 6} {
-        utl::error FLW 3001 "unreadable check summary of $odb: $figures"
-    }
-    return $figures
-}
-
-# legalization with every cell of the snapshot that keeps its master
-# locked, so that only new and resized cells move
-proc legalize {before} {
-    set statuses [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] ne "LOCKED"} {
-            dict set statuses $inst [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    dict for {inst status} $statuses {
-        $inst setPlacementStatus $status
-    }
-}
-
-proc refill {} {
-    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-}
-
-# cells that are new or changed since a snapshot
-proc changed_insts {before} {
-    set changed {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [::eco_signature $inst]} {
-            lappend changed $inst
-        }
-    }
-    return $changed
-}
-
-# An ECO route can stop on a pin without an access point on a net that was
-# not touched (DRT-1231). The nets of every cell near the changed ones then
-# lose their wires and the route runs again.
-proc route {report changed} {
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
-        return
-    }
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    utl::warn FLW 3002 "detailed route stopped ($message), nets near the change are routed again"
-    set reach [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set boxes [lmap inst $changed {$inst getBBox}]
-    set nets 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set box [$inst getBBox]
-        foreach near $boxes {
-            if {[$box xMax] + $reach < [$near xMin] || [$box xMin] - $reach > [$near xMax]
-                || [$box yMax] + $reach < [$near yMin] || [$box yMin] - $reach > [$near yMax]} {
-                continue
-            }
-            foreach term [$inst getITerms] {
-                set net [$term getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr nets
-                }
-            }
-            break
-        }
-    }
-    utl::info FLW 3003 "$nets more nets routed again"
-    global_route -start_incremental
-    global_route -end_incremental
-    detailed_route -output_drc $report -verbose 1
-}
+# release 1.1's ECO procedures: the routed check in a session of its own
+# (::eco_routed_check, eco/check.tcl), legalization with the unchanged
+# cells locked (legalize), the fillers (refill), the cells changed since a
+# snapshot (changed_insts) and the ECO route that routes the nets near the
+# change again if the router stops on a pin without an access point (route)
+source_procs eco/route.tcl
 
 # register clock pins above the bound at any corner, by their leaf net;
 # SRAM clock pins are left to the tree (sign-off bounds registers' pins)
@@ -274,7 +195,7 @@ global_route
 # the routed design before any edit, checked in a session of its own
 set stage 5_9_eco_start
 file copy -force $::env(ECO_START) $::env(RESULTS_DIR)/$stage.odb
-lassign [routed_check $stage.odb] setup_slack hold_slack antenna_nets slew_pins cap_pins fanout_pins
+lassign [::eco_routed_check $stage.odb] setup_slack hold_slack antenna_nets slew_pins cap_pins fanout_pins
 
 # fanout misses of the check that count more than eight loads besides
 # antenna diodes (the timer counts the diodes, sign-off does not)
@@ -334,7 +255,7 @@ for {set round 1} {$round <= 3} {incr round} {
     route $::env(REPORTS_DIR)/5_eco_r14_round${round}_drc.rpt [changed_insts $before]
     set stage 5_9_eco_round$round
     orfs_write_db $::env(RESULTS_DIR)/$stage.odb
-    lassign [routed_check $stage.odb] setup_slack hold_slack antenna_nets slew_pins cap_pins fanout_pins
+    lassign [::eco_routed_check $stage.odb] setup_slack hold_slack antenna_nets slew_pins cap_pins fanout_pins
 }
 if {$setup_slack < 0 || $hold_slack < 0 || $antenna_nets > 0 || $slew_pins > 0 || $cap_pins > 0
     || [fanout_misses $stage.odb] > 0} {

@@ -66,7 +66,7 @@ r14-eco: r14-finish
 	$(MAKE) --no-print-directory $(r14_final)/6_final.gds
 
 $(r14_final)/6_1_fill.odb: $(r14_results)/6_final.odb $(r14_results)/6_final.sdc release14/eco.tcl \
-		eco/check.tcl flow/eco.tcl flow/clone_registers.tcl
+		eco/check.tcl eco/route.tcl flow/eco.tcl flow/clone_registers.tcl
 	rm -f $@
 	$(r14_orfs) FLOW_VARIANT=release14_eco run RUN_SCRIPT=release14/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 		ECO_START=$(r14_results)/6_final.odb ECO_START_SDC=$(r14_results)/6_final.sdc

@@ -188,7 +188,12 @@ attempt of the same script had gone on to a second round after this
 check, since the timer's three fanout items kept it from reading clean;
 it was stopped, fanout items now count only where a net has more than
 eight loads besides antenna diodes, and the run above repeated round 1
-to the same figures. The routed block has 3,689,251 um of wire (fix1:
+to the same figures. After the sign-off below, the stage's copies of
+release 1.1's ECO procedures (the routed check, legalization, fill,
+changed cells and the ECO route) gave way to those procedures themselves,
+read from ``eco/route.tcl``; the stage run again with that text, into a
+variant of its own, wrote a database whose DEF is byte for byte fix2's.
+The routed block has 3,689,251 um of wire (fix1:
 3,689,569 um). The layout picture is doc/release14.png.
 
 Sign-off of fix2. It was started at c8103b1 by ``make -n signoff-1.4

@@ -544,8 +544,8 @@ Earlier dry runs, which ran the checks of releases 1.0 to 1.3, took
 (`make finish`) and its views, which the frozen check and the abstract
 comparison read, runs release 1.4's flow to GDS (`make r14-finish`) and
 its ECO stage (`make r14-eco`, `release14/eco.tcl`, which reuses the
-procedures of the flow's ECO stage and release 1.1's routed check
-`eco/check.tcl`), writes its views into build/release14/views, and runs `signoff` on
+procedures of the flow's ECO stage and of release 1.1's ECO,
+`eco/route.tcl` and its routed check `eco/check.tcl`), writes its views into build/release14/views, and runs `signoff` on
 `signoff/corsica_bpm_release14.toml` (`SIGNOFF_JOBS`, default 10) beside
 the routed netlist's bench (`ROUTED_JOBS`, default 5), then the own
 checks, release 1.2's SRAM clock check on release 1.4 (`make
