@@ -695,6 +695,9 @@ doc/clones.rst`.
   `release14-physical/utilization`): the 1,024 staging flip-flops of the
   `VECTOR` rule sit on release 1.3's outline, which is at its die-area
   goal.
+- `release14/eco.tcl` repeats the 27 lines of release 1.1's ECO session
+  start and its `source_procs` procedure (`eco/route.tcl`), which cannot
+  be read from there without running release 1.1's steps.
 - The netlist latency check failed once on release 1.4 with no
   simulation binary to run although its build log ended with the link;
   run again alone it passed. The cause was not traced.
