@@ -261,8 +261,11 @@ to its undisturbed value from the first interval after the disturbed one,
 or from the second where the longer spacing is 4 or more times the
 shorter. A larger error can lock a turn into the loop. For example, 0.45
 turn on the shorter pair at spacings of 4 and 7 m is taken for a turn on
-the longer pair, and the loop then settles with both pairs a turn off,
-whose mismatch is exactly a quarter of the shorter spacing.
+the longer pair, and the loop then settles with both pairs a turn off in
+the same direction (mismatch 3 m times one turn), which neither candidate
+brings below the bound: one turn lower gives 7 m times one turn, and one
+turn higher gives exactly 1 m times one turn, a quarter of the shorter
+spacing.
 
 Combination. u13 = u12 + u23, kept exact in 25 bits, and
 

@@ -61,8 +61,11 @@ release 1.4, quarter bound         48
 Tau cancels out of the loop, so every count is a multiple of four. All 48
 locks of the new rule are at spacings of 4 and 7 m with 0.45 turn on the
 shorter pair, which the step takes for a turn on the longer pair
-(0.45 > 3 / (4 x 1.75)); the loop then settles with both pairs a turn off,
-whose mismatch is exactly a quarter of the shorter spacing. At those
+(0.45 > 3 / (4 x 1.75)); the loop then settles with u12 and u23 both a
+turn off in the same direction, a mismatch of 3 m times one turn, which
+neither candidate of the longer pair brings below the bound (one turn
+lower gives 7 m times one turn, one turn higher exactly 1 m times one
+turn, a quarter of the shorter spacing, which is not below it). At those
 spacings the equal and proportional weightings recover without the step,
 so there the step still locks a turn that the unwrap alone would not keep.
 An exhaustive check in exact arithmetic over spacing ratios of 1 to 12 in
