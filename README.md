@@ -531,10 +531,11 @@ signoff-1.3`, `make function`, `make eco-function`, `make lp-function`,
 not apply to release 1.4, whose `VECTOR` and time-of-flight registers
 differ by design; it was not run on release 1.4.
 
-A dry run of `.ci/run` in a clean clone of e16e8f3 with an empty HOME
-passed in 948 s, and one of c82413e in 905 s (15 min 5 s), beside release
-1.4's release run; its
-placement filled 55.7% of the core (floorplan check, 39 of 39 items).
+A dry run of `.ci/run` in a clean clone of 921d4c5 with an empty HOME
+passed in 880 s (14 min 40 s), alone on the machine; its placement filled
+55.7% of the core (floorplan check, 39 of 39 items). Earlier ones passed
+at e16e8f3 in 948 s and at c82413e in 905 s, beside release 1.4's release
+run.
 The dry run at 25d4175 had passed in 1,099 s; the two before it failed,
 at d75f203 on the mutants (25 of 30) and at a6a4fbb on the four-state
 simulation, as the run record gives.
