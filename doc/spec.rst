@@ -259,13 +259,15 @@ the loop recovers from one disturbed interval in which one pair difference
 is off by less than 3/8 turn, or both by less than 0.31 turn. Tau returns
 to its undisturbed value from the first interval after the disturbed one,
 or from the second where the longer spacing is 4 or more times the
-shorter. A larger error can lock a turn into the loop. For example, 0.45
-turn on the shorter pair at spacings of 4 and 7 m is taken for a turn on
-the longer pair, and the loop then settles with both pairs a turn off in
-the same direction (mismatch 3 m times one turn), which neither candidate
-brings below the bound: one turn lower gives 7 m times one turn, and one
-turn higher gives exactly 1 m times one turn, a quarter of the shorter
-spacing.
+shorter. A larger error can lock a turn into the loop. For example, with
+w12 = w23 = w13 = 1/22 per metre, 0.45 turn on the shorter pair at
+spacings of 4 and 7 m is taken for a turn on the longer pair, and the
+loop then settles with the shorter pair a turn off and the longer pair one
+or two turns off in the same direction. Two turns off on the longer pair
+gives a mismatch of exactly a quarter of the shorter spacing, so the
+rounding of the measured differences decides which of the two states is
+kept. Once taken, the state with two turns off is kept, since its own
+candidates give mismatches of 3 and 5 m times one turn.
 
 Combination. u13 = u12 + u23, kept exact in 25 bits, and
 

@@ -713,9 +713,12 @@ doc/clones.rst`.
   pair is off by 3/(4 r) turn or more (48 of 4,032 disturbances in the
   exact-arithmetic count, all at 4 and 7 m with 0.45 turn on the shorter
   pair), and for larger errors than the specification's recovery
-  statement covers. Noise in the phases is not part of the statement,
-  and only `test_quarter_bound` holds the bound from below: a bound of
-  1/8 of the shorter spacing would pass the other tests.
+  statement covers. At 4 and 7 m, with measured phases, the rounding can
+  move the lock to two turns on the longer pair, which is then kept
+  (specification, section Time of flight, Recovery). Noise in the phases
+  is not part of the statement, and only `test_quarter_bound` holds the
+  bound from below: a bound of 1/8 of the shorter spacing would pass the
+  other tests.
 - Release 1.4's `vector_sequence` run catches release 1.2's fault only
   with a first read 53 to 63 cycles before a strobe (8 sequences at the
   nominal clock, 1 at a period of 8.0 ns), and words that repeat between
