@@ -531,11 +531,11 @@ signoff-1.3`, `make function`, `make eco-function`, `make lp-function`,
 not apply to release 1.4, whose `VECTOR` and time-of-flight registers
 differ by design; it was not run on release 1.4.
 
-A dry run of `.ci/run` in a clean clone of 921d4c5 with an empty HOME
-passed in 880 s (14 min 40 s), alone on the machine; its placement filled
+A dry run of `.ci/run` in a clean clone of 6ea0d14 with an empty HOME
+passed in 887 s (14 min 47 s), alone on the machine; its placement filled
 55.7% of the core (floorplan check, 39 of 39 items). Earlier ones passed
-at e16e8f3 in 948 s and at c82413e in 905 s, beside release 1.4's release
-run.
+at 921d4c5 in 880 s, and at e16e8f3 in 948 s and at c82413e in 905 s,
+beside release 1.4's release run.
 The dry run at 25d4175 had passed in 1,099 s; the two before it failed,
 at d75f203 on the mutants (25 of 30) and at a6a4fbb on the four-state
 simulation, as the run record gives.
